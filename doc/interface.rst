@@ -557,5 +557,5 @@ In ``test_mode`` = 1 with ``scan_en`` = 1 the chains shift on ``clk``
 (chains 0 to 39) and on ``ring_clk`` (chain 40), both at 10 ns. Chains
 0 to 31 are the four core chains of each slice in slice order, chains 32
 to 39 the top's core chains, and chain 40 runs through the ring domains of
-the top and of slices 0 to 7. Every clock gate is open while ``scan_en``
+slices 0 to 7 and then of the top. Every clock gate is open while ``scan_en``
 is 1. In functional use ``test_mode`` and ``scan_en`` are 0.

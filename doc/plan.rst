@@ -588,12 +588,15 @@ chains       clock        content
 ============ ============ ==============================================================
 0 to 31      ``clk``      four core chains of each slice, about 1,250 flops each
 32 to 39     ``clk``      core chains of the top
-40           ``ring_clk`` ring domains of the top and slices 0 to 7, in ring order
+40           ``ring_clk`` ring domains of slices 0 to 7 in ring order, then of the top
 ============ ============ ==============================================================
 
 A lockup latch stands where a chain passes between the top and a slice.
 The ring chain's latches are in the RTL of the top, in front of each
-slice's ring chain input, and the flow moves them into the spine. Both
+slice's ring chain input and behind slice 7, and the flow moves them into
+the spine. The ring chain enters at slice 0 and ends in the top's own
+ring-domain flops, which the flow stitches between the last latch and
+``scan_out[40]``. Both
 clocks shift at 10 ns.
 
 13 Verification
@@ -684,4 +687,7 @@ the gates
 lockup latches of the ring       ``equiv`` and ``rtl`` found the 8     bench, scan shift simulation of the final
 chain in the RTL                 slice ring chain inputs behind        netlist
                                  latches that the RTL lacked
+tail lockup latch of the ring    ``equiv`` found lockup latch 0 fed    bench, scan shift simulation of the final
+chain, the top's ring flops      by a top ring flop in the layout      netlist, ``equiv``
+stitched behind slice 7          and by ``scan_in[40]`` in the RTL
 ================================ ===================================== ==========================================

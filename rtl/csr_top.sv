@@ -154,6 +154,7 @@ module csr_top
   logic [SLICES:0][RING_BITS-1:0]   ring_data;
   logic [SLICES:0]                  ring_scan;
   logic [SLICES-1:0]                ring_scan_entry;
+  logic                             ring_scan_tail;
   logic [SLICES-1:0][3:0]           core_scan_out;
   logic                             unused;
 
@@ -460,7 +461,6 @@ module csr_top
   // Slices
   // ------------------------------------------------------------------
 
-  // The top's own ring-domain chain is stitched by the flow
   assign ring_scan[0] = scan_in[40];
 
   // The ring chain passes between levels, and each slice has its own
@@ -708,8 +708,16 @@ module csr_top
   assign ring_out_valid = ring_valid[SLICES];
   assign ring_out_data  = ring_data[SLICES];
 
+  // The flow stitches the top's own ring-domain flops between this latch
+  // and scan_out[40], behind slice 7
+  csr_lockup u_ring_tail_lockup (
+    .clk (ring_clk),
+    .d   (ring_scan[SLICES]),
+    .q   (ring_scan_tail)
+  );
+
   // The flow stitches the top's core chains 32 to 39
-  assign scan_out = {ring_scan[SLICES], 8'd0, core_scan_out};
+  assign scan_out = {ring_scan_tail, 8'd0, core_scan_out};
 
   // Pins and chain ends without a load in the RTL
   assign unused = ^{wr0_bid, wr1_bid, scan_in[39:32], chain_credit[4], chain_credit[8], closing_take_row1};

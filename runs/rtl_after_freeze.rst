@@ -65,3 +65,29 @@ the kit's ``DLLx1``), and ``flow/csr_top/stitch.tcl`` moves them into the
 spine and joins the top's own ring chain to the first one instead of
 creating them. The bench, coverage and mutants pass. Whether ``equiv`` and
 ``rtl`` now pass is shown by the next whole sign-off run of the top.
+
+3. Tail latch of the ring chain
+===============================
+
+The whole sign-off run of the third top layout (run record of the top's
+sign-off) found one register of ``equiv`` different:
+
+.. code-block:: text
+
+   equiv  registers  lockup latch 0 of the ring chain: D differs
+                     (layout: the top's last ring flop, RTL: scan_in[40])
+
+The flow stitched the top's own ring-domain flops between ``scan_in[40]``
+and the first lockup latch, while the RTL connects that latch to the pin.
+The chain now runs as in the RTL from ``scan_in[40]`` through slices 0
+to 7, and the top's ring flops close it. Since the chain again passes
+between levels there, the top's RTL gains a ninth latch,
+``u_ring_tail_lockup``, between slice 7's ring chain output and
+``scan_out[40]``, and ``flow/csr_top/stitch.tcl`` puts the top's ring
+flops between that latch and the pin. The tail latch is clocked like the
+top flop that it feeds, and the slice latches, latch 0 included, from
+the ring_clk net of the slice that each feeds. The scan shift simulation
+expects the new order.
+
+The top's bench passes all 11 runs with the same cycle count (29,409
+cycles, ``signoff run --only lock,design,bench``).

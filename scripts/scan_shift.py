@@ -471,9 +471,9 @@ class Level:
 
 
 # Order of the top's chains: 4k to 4k+3 are the core chains of slice k,
-# then come the top's own clk chains, and last the ring chain through
-# the top's ring flops and then, from slice 0 on, a lockup latch and the
-# slice's ring chain (index ring)
+# then come the top's own clk chains, and last the ring chain, which
+# passes from slice 0 on through a lockup latch and the slice's ring chain
+# (index ring), and then through the tail latch and the top's ring flops
 def layout_problems(level, slices, ring):
     problems = {}
     for chain in level.chains:
@@ -489,11 +489,11 @@ def layout_problems(level, slices, ring):
             wrong = set(kinds) != {"flop"}
             wanted = "top flops alone"
         else:
-            own = kinds.index("latch") if "latch" in kinds else len(kinds)
-            wrong = (own == 0 or set(kinds[:own]) != {"flop"}
-                     or kinds[own:] != ["latch", "segment"] * len(slices)
+            own = 2 * len(slices) + 1
+            wrong = (kinds[:own] != ["latch", "segment"] * len(slices) + ["latch"]
+                     or len(kinds) == own or set(kinds[own:]) != {"flop"}
                      or segments != [(name, ring) for name in slices])
-            wanted = f"top flops, then a lockup latch and chain {ring} of each slice in order"
+            wanted = f"a lockup latch and chain {ring} of each slice in order, then a latch and top flops"
         if wrong:
             shown = ", ".join(f"{name}.{inner}" for name, inner in segments) or "no slice chain"
             problems[chain.index] = (f"holds {shown}, {kinds.count('flop')} top flops and "

@@ -135,8 +135,8 @@ reason = "the flow swaps the top's flops for scan flops and stitches chains 32 t
 # Lockup latches of the ring chain
 [[allow]]
 what   = "latch"
-names  = ["g_lockup*.u_lockup.u_latch"]
-reason = "the ring scan chain enters each slice through a lockup latch on ring_clk, because it passes between levels"
+names  = ["g_lockup*.u_lockup.u_latch", "u_ring_tail_lockup.u_latch"]
+reason = "the ring scan chain passes between levels, so it enters each slice and leaves slice 7 for the top's ring flops through a lockup latch on ring_clk"
 
 # Fixed fields of the write ports
 [[allow]]

@@ -36,10 +36,11 @@ foreach index {0 1 2 3 4 5 6 7} {
 # The ring chain's lockup latches stand at the slices' west edges, across
 # the whole die. Left on ring_clk, the stock builder hung them from one
 # buffer with a top register (960 ps of slew). They leave the tree here,
-# and post_cts.tcl clocks each from its slice's ring_clk pin.
+# and post_cts.tcl clocks each again, beside the flops that they feed.
 foreach index {0 1 2 3 4 5 6 7} {
   [[scan_lockup u_slice_$index] findITerm CLK] disconnect
 }
+[[scan_tail_lockup] findITerm CLK] disconnect
 
 # ======================================================================
 # Top clock gates and tree

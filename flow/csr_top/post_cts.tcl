@@ -12,31 +12,43 @@ set block [ord::get_db_block]
 # Lockup latches
 # ======================================================================
 
-# The lockup latch in front of slice 0 is clocked like the top's last ring
-# flop, which feeds it. Clocked from slice 0's ring_clk pin, about 200 ps
-# later, it missed hold by 130 ps. The other latches take the ring_clk net
-# of the slice that they feed: their data leaves the previous slice about
-# 100 ps after its ring_clk pin, and the stock tree brings the slices'
-# pins within a few tens of ps of each other. Each latch has a buffer of
-# its own beside it, since the stock tree left the slices' ring_clk nets
-# with slew up to 0.60 ns at the latches.
+# Each slice's lockup latch takes the ring_clk net of the slice that it
+# feeds: data leaves the previous slice about 100 ps after that slice's
+# ring_clk pin, and the stock tree brings the slices' pins within a few
+# tens of ps of each other. The tail latch is clocked like the top flop
+# that it feeds. Each latch has a buffer of its own beside it, since the
+# stock tree left the slices' ring_clk nets with slew up to 0.60 ns at
+# the latches.
 foreach index {0 1 2 3 4 5 6 7} {
   set latch [scan_lockup u_slice_$index]
-  if {$index > 0} {
-    set net [[[$block findInst u_slice_$index] findITerm ring_clk] getNet]
-  } else {
-    set driver [[[$latch findITerm D] getNet] getFirstOutput]
-    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
-    if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
-      error "post_cts: the lockup latch of u_slice_0 is not fed by a ring flop of the top"
-    }
-    set net [[[$driver getInst] findITerm CLK] getNet]
-  }
+  set net [[[$block findInst u_slice_$index] findITerm ring_clk] getNet]
   set input [clock_buffer u_slice_${index}_lockup_clock BUFx4_ASAP7_75t_L [list [$latch findITerm CLK]]]
   $input connect $net
 }
+
+set tail [scan_tail_lockup]
+set net  [[$tail findITerm Q] getNet]
+set flop "NULL"
+while {$flop eq "NULL" && $net ne "NULL"} {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    } elseif {[string match SDFH* $master]} {
+      set flop [$iterm getInst]
+    } elseif {[string match BUF* $master]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set net $next
+}
+if {$flop eq "NULL"} {
+  error "post_cts: the tail lockup latch feeds no ring flop of the top"
+}
+set input [clock_buffer ring_tail_lockup_clock BUFx4_ASAP7_75t_L [list [$tail findITerm CLK]]]
+$input connect [[$flop findITerm CLK] getNet]
+
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 150
 

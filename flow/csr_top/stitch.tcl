@@ -43,15 +43,21 @@ proc chain_flops {flops source} {
   return $source
 }
 
-# The lockup latch of the RTL in front of the slice's ring chain input,
-# moved into the spine at the height nearest the pin
-proc ring_lockup {slice spine_y0 spine_y1} {
-  set latch [scan_lockup $slice]
-  set pin [[[ord::get_db_block] findInst $slice] findITerm {scan_in[4]}]
+# A lockup latch of the RTL, moved into the spine at the height nearest
+# the given slice pin
+proc spine_place {latch pin spine_y0 spine_y1} {
   lassign [$pin getAvgXY] - x y
   $latch setLocation $x [expr {min(max($y, $spine_y0), $spine_y1 - [[$latch getMaster] getHeight])}]
   $latch setPlacementStatus PLACED
-  return $latch
+}
+
+# The net that drives a pin, through any buffers that synthesis left
+proc driver_through_buffers {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $driver
 }
 
 # ======================================================================
@@ -76,31 +82,49 @@ for {set stripe 0} {$stripe < 8} {incr stripe} {
 # Ring chain 40
 # ======================================================================
 
-# The top's ring-domain flops come first, then the ring chains of slices
-# 0 to 7 in ring order, each entered through its lockup latch, because the
-# chain passes between levels and each slice has its own ring_clk tree
+# As in the RTL, the chain runs from scan_in[40] through the ring chains
+# of slices 0 to 7 in ring order, each entered through its lockup latch,
+# and ends in the top's own ring-domain flops behind the tail latch. The
+# chain passes between levels, and each slice has its own ring_clk tree.
 set ring_flops [dict get $domains ring_clk]
 if {[llength $ring_flops] < 2} {
   error "stitch: [llength $ring_flops] ring_clk flops at the top"
 }
-set first [ring_lockup u_slice_0 $spine_y0 $spine_y1]
-[$first findITerm D] disconnect
-set order [scan_order_u $ring_flops [expr {round(2.16 * $dbu)}]]
-set last  [chain_flops $order [port_input_buffer {scan_in[40]} $buffer]]
-[$first findITerm D] connect $last
-puts "stitch: chain 40 on ring_clk, [llength $order] top flops"
 
-# Synthesis may leave buffers between a slice's scan_out[4] and the next
-# lockup latch
+set first [scan_lockup u_slice_0]
+set source [port_input_buffer {scan_in[40]} $buffer]
+if {[[$first findITerm D] getNet] ne $source} {
+  error "stitch: the lockup latch of u_slice_0 does not take scan_in\[40\]"
+}
+spine_place $first [[$block findInst u_slice_0] findITerm {scan_in[4]}] $spine_y0 $spine_y1
+
 for {set slice 1} {$slice < 8} {incr slice} {
-  set latch [ring_lockup u_slice_$slice $spine_y0 $spine_y1]
-  set driver [[[$latch findITerm D] getNet] getFirstOutput]
-  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  }
+  set latch [scan_lockup u_slice_$slice]
+  set driver [driver_through_buffers [$latch findITerm D]]
   set previous u_slice_[expr {$slice - 1}]
   if {$driver eq "NULL" || [[$driver getInst] getName] ne $previous || [[$driver getMTerm] getName] ne {scan_out[4]}} {
     error "stitch: the lockup latch of u_slice_$slice does not take scan_out\[4\] of $previous"
   }
+  spine_place $latch [[$block findInst u_slice_$slice] findITerm {scan_in[4]}] $spine_y0 $spine_y1
 }
-puts "stitch: chain 40 through u_slice_0 to u_slice_7, 8 lockup latches"
+
+# The tail latch drives scan_out[40] in the RTL; the top's ring flops
+# go between the two
+set tail   [scan_tail_lockup]
+set driver [driver_through_buffers [$tail findITerm D]]
+if {$driver eq "NULL" || [[$driver getInst] getName] ne "u_slice_7" || [[$driver getMTerm] getName] ne {scan_out[4]}} {
+  error "stitch: the tail lockup latch does not take scan_out\[4\] of u_slice_7"
+}
+set output [$tail findITerm Q]
+if {[$output getNet] ne [[$block findBTerm {scan_out[40]}] getNet]} {
+  error "stitch: the tail lockup latch does not drive scan_out\[40\]"
+}
+$output disconnect
+set tail_net [odb::dbNet_create $block ring_scan_tail]
+$output connect $tail_net
+spine_place $tail [[$block findInst u_slice_7] findITerm {scan_out[4]}] $spine_y0 $spine_y1
+
+set order [scan_order_u $ring_flops [expr {round(2.16 * $dbu)}]]
+set last  [chain_flops $order $tail_net]
+port_output_buffer {scan_out[40]} $buffer $last
+puts "stitch: chain 40 through u_slice_0 to u_slice_7 and [llength $order] top flops, 9 lockup latches"

@@ -316,3 +316,18 @@ proc scan_lockup {block_inst_name} {
   }
   return [$driver getInst]
 }
+
+# The lockup latch behind the last hardened block's ring chain output,
+# found by its RTL name since stitching rewires both of its ends
+proc scan_tail_lockup {} {
+  set latches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DLL* [[$inst getMaster] getName]] && [string match *u_ring_tail_lockup* [$inst getName]]} {
+      lappend latches $inst
+    }
+  }
+  if {[llength $latches] != 1} {
+    error "scan_tail_lockup: [llength $latches] latches named u_ring_tail_lockup"
+  }
+  return [lindex $latches 0]
+}
