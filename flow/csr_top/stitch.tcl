@@ -51,13 +51,37 @@ proc spine_place {latch pin spine_y0 spine_y1} {
   $latch setPlacementStatus PLACED
 }
 
-# The net that drives a pin, through any buffers that synthesis left
+# The pin that drives a pin, through any buffers that synthesis or
+# placement left
 proc driver_through_buffers {iterm} {
   set driver [[$iterm getNet] getFirstOutput]
   while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
   return $driver
+}
+
+# Whether a pin reaches a port's net through buffers only
+proc reaches_port {iterm port_name} {
+  set port_net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getName] ne [$port_net getName]} {
+    set next "NULL"
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+          set next [[[$load getInst] findITerm Y] getNet]
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set next [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return [expr {$net ne "NULL"}]
 }
 
 # ======================================================================
@@ -92,8 +116,7 @@ if {[llength $ring_flops] < 2} {
 }
 
 set first [scan_lockup u_slice_0]
-set source [port_input_buffer {scan_in[40]} $buffer]
-if {[[$first findITerm D] getNet] ne $source} {
+if {![reaches_port [$first findITerm D] {scan_in[40]}]} {
   error "stitch: the lockup latch of u_slice_0 does not take scan_in\[40\]"
 }
 spine_place $first [[$block findInst u_slice_0] findITerm {scan_in[4]}] $spine_y0 $spine_y1
@@ -109,22 +132,26 @@ for {set slice 1} {$slice < 8} {incr slice} {
 }
 
 # The tail latch drives scan_out[40] in the RTL; the top's ring flops
-# go between the two
+# go between the two, and a new buffer drives the latch's former net
 set tail   [scan_tail_lockup]
 set driver [driver_through_buffers [$tail findITerm D]]
 if {$driver eq "NULL" || [[$driver getInst] getName] ne "u_slice_7" || [[$driver getMTerm] getName] ne {scan_out[4]}} {
   error "stitch: the tail lockup latch does not take scan_out\[4\] of u_slice_7"
 }
 set output [$tail findITerm Q]
-if {[$output getNet] ne [[$block findBTerm {scan_out[40]}] getNet]} {
+if {![reaches_port $output {scan_out[40]}]} {
   error "stitch: the tail lockup latch does not drive scan_out\[40\]"
 }
+set port_side [$output getNet]
 $output disconnect
-set tail_net [odb::dbNet_create $block ring_scan_tail]
+set tail_net [odb::dbNet_create $block ring_chain_top_head]
 $output connect $tail_net
 spine_place $tail [[$block findInst u_slice_7] findITerm {scan_out[4]}] $spine_y0 $spine_y1
 
 set order [scan_order_u $ring_flops [expr {round(2.16 * $dbu)}]]
 set last  [chain_flops $order $tail_net]
-port_output_buffer {scan_out[40]} $buffer $last
+set end   [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] scan_out40_buffer]
+[$end findITerm A] connect $last
+[$end findITerm Y] connect $port_side
+place_at_pin $end [$block findBTerm {scan_out[40]}]
 puts "stitch: chain 40 through u_slice_0 to u_slice_7 and [llength $order] top flops, 9 lockup latches"
