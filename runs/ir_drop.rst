@@ -65,3 +65,47 @@ is 3.070% on VDD (slice 6) and 3.108% on VSS (slice 4) against 3%. Three
 slices miss on VDD and two on VSS; the rest lie between 2.39% and 2.99%.
 ``ir_top_VSS.png`` is the map of this run.
 
+
+Grid trials on the third layout
+===============================
+
+Before another layout, variants of both grids were tried on the routed
+databases by the IR script alone. Each trial removed the grid of the
+routed top (third layout) or slice (after its ECO) with ``pdngen
+-ripup``, built it again from the level's ``pdn.tcl`` with one change,
+and ran ``scripts/ir_drop.tcl`` with the same power as above
+(``IR_TOP_ODB`` or ``IR_SLICE_ODB`` set to the trial's database). The
+signal wires were left in place, so these databases serve the drop only
+and were not checked for DRC or timing. The rebuilt grid without a change
+gave exactly the figures of the third layout.
+
+The table gives the worst drop of each level on its own and over both
+levels, in percent of 0.7 V.
+
+============================================= ============= ============= ============= ============= ============
+trial                                         top VDD       top VSS       slice VDD     slice VSS     both levels
+============================================= ============= ============= ============= ============= ============
+as built (M7 0.544 um at 10.8 um, mesh 1.6    2.050         2.033         1.019         1.075         3.108
+um, slice core M5 at 5.4 um)
+top M7 straps 1.088 um wide                   1.875         1.838         1.019         1.075         2.913
+top M7 straps at 5.4 um                       1.876         1.889         1.019         1.075         2.964
+top M8 and M9 mesh 2.0 um wide (the layer     1.774         1.633         1.019         1.075         2.793
+maximum)
+top M7 1.088 um and mesh 2.0 um               1.621         1.462         1.019         1.075         2.640
+slice core M5 straps at 2.7 um                2.050         2.033         0.447         0.603         2.636
+slice core M5 straps at 3.24 um               2.050         2.033         0.807         0.588         2.857
+slice core M5 straps at 3.6 um                2.050         2.033         0.717         0.625         2.768
+============================================= ============= ============= ============= ============= ============
+
+The top's drop falls most with the M8 and M9 mesh at its widest, and
+the M7 straps add about as much again. Together they bring the drop over
+both levels to 2.64%. The slice's drop does not fall steadily with the
+strap pitch: its worst node is at a row end beside a macro (a filler
+beside ``clk_level1_28`` at x = 58.1 um, y = 87.8 um in the built slice,
+the write clock buffer of combining buffer bank 0 at 3.24 and 3.6 um),
+where the core grid's M5 straps stop at the macro halo and the rail
+carries the current of a clock buffer alone. On this basis only the
+2.7 um straps bring the slice's VDD drop under 0.5%, and they cost about
+120 ps of setup (run record of the slice layouts). Straps at the macro halos,
+where the rows end, would serve those nodes without crowding M3 and M4
+elsewhere. Neither that nor the top's grid change has been laid out.
