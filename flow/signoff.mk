@@ -19,9 +19,13 @@ views: views-slice views-top
 # then every check of the project's own. A failing check does not stop
 # the others; the target fails at the end if any did.
 signoff:
-	$(MAKE) --no-print-directory signoff-slice
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory own-checks
+	@failed=; \
+	for target in signoff-slice signoff-top own-checks; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
 
 OWN_CHECKS := cells-final flat-timing power-ratios ir-drop scan-shift-slice scan-shift-top fourstate
 
