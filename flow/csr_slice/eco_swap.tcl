@@ -28,17 +28,30 @@ foreach corner $::env(CORNERS) {
 # above the target
 repair_timing -setup -setup_margin 20 -sequence vt_swap
 
+# The pass also resizes cells, which would overlap their neighbours and
+# the fill, and swaps flops, which the flow chooses itself. Only changes
+# of the threshold suffix on other cells are kept.
 set swaps {}
+set refused 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     error "eco_swap.tcl: $name was added, the pass may only swap"
   }
-  if {[dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend swaps $name [[$inst getMaster] getName]
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} {
+    continue
+  }
+  set same_cell [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $new {}]}]
+  if {$same_cell && ![string match {SDF*} $old] && ![string match {DFF*} $old] &&
+      ![string match {ICG*} $old] && ![string match {DLL*} $old]} {
+    lappend swaps $name $new
+  } else {
+    incr refused
   }
 }
-puts "ECO: [expr {[llength $swaps] / 2}] threshold swaps"
+puts "ECO: [expr {[llength $swaps] / 2}] threshold swaps, $refused other changes left out"
 
 # The resizer removes the wires of the nets on a swapped cell, so the
 # swaps are made again on a fresh copy of the database, whose wires stay
