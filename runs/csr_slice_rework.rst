@@ -12,7 +12,9 @@ The slice's whole sign-off run after its ECO missed two checks: ``ir``
 (register names of widened arrays). Its tree also spans too much for the
 skew over both levels. Three layouts were tried with fixes for all three.
 None of them closed, so the slice that the top holds is still the one
-from before these runs, and the committed flow rebuilds that slice.
+from before these runs. The committed flow was meant to rebuild that
+slice, but a rebuild from a clean checkout differs from it (run record of
+``make signoff``).
 
 1. Changes tried
 ================
@@ -49,6 +51,8 @@ old   none (the slice in use)    +0.5 / +4.5    +0.6 / +10.0   -4.4 / -8.5    71
       the macros                                                              111.0 routed
 3     names, skew without the    +20.0 / +9.7   +14.8 / +9.7   not routed     109.5 at global
       macros (5.4 um straps)                                                  route
+4     names, M5 straps at 3.6    not read       +9.7 / +4.9    -62.4 / -55.7  89.4 at global
+      um, no balance                                                          route
 ===== ========================== ============== ============== ============== =================
 
 Run 1's tree figures come from a trial of the same scripts on the old
@@ -84,3 +88,26 @@ the routed database, or after global route, would be needed.
 Keeping register arrays unwidened gave names that match the RTL
 (``u_renumber.base[0][10]``) and met timing in run 3. It goes into the
 slice with its next layout, together with a fix for the drop.
+
+4. Straps at 3.6 um
+===================
+
+The grid trials on the routed slice (run record of the static drop) put
+the slice's own drop at 0.717% on VDD and 0.625% on VSS with the core
+M5 straps 3.6 um apart, against 1.019% and 1.075% at 5.4 um. Run 4 laid
+the slice out with those straps and unwidened arrays, without the
+balance stages, at six threads. It met timing at global route (+9.7 ps
+at SS), but after routing and extraction setup read -62.4 ps at SS (TNS
+-751.6 ps) and hold -55.7 ps at FF:
+
+.. code-block:: text
+
+   Endpoint                               Required  Actual   Slack
+   _42010_/ENA (ICGx5_ASAP7_75t_L)         1058.34 1120.71  -62.37 (VIOLATED)
+   u_scan.above[12]/D (SDFHx1_ASAP7_75t_L) 1114.62 1158.78  -44.16 (VIOLATED)
+
+Run 2 was limited at ``u_scan.above[4]/D`` too, so half again as many
+via stacks still cost the slice about 60 ps after routing. Denser straps
+over the whole slice are ruled out. The drop's worst nodes lie at row
+ends beside the macros, and straps at the macro halos are the next
+remedy. Run 4 was not signed off and is not used.

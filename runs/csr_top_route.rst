@@ -163,3 +163,46 @@ The hold misses at FF are again two scan inputs
 ``scan_en`` free. The final netlist holds 52,727 cells against 61,925 in
 the second layout.
 
+
+Fourth layout
+=============
+
+The third layout's sign-off left two misses that the flow itself could
+mend. ``equiv`` found lockup latch 0 fed by a top ring flop instead of
+``scan_in[40]``, so the ring chain now ends in the top's ring flops
+behind a ninth latch (run record of the RTL changes after freeze). The
+21 slew misses sat on the spine's data buses into the slices' ``in_data``
+pins, nets of about 260 um driven by one inverter. On the worst of them
+in the third layout, the extracted wire capacitance was 1.5 times the
+global-route estimate:
+
+.. code-block:: text
+
+   net gen_spine[6].u_spine.down2_data[9]_1   _58616_ (INVx3, RVT) to u_slice_6/in_data[9]
+                         global route   extracted
+   wire capacitance      48.97 fF       72.52 fF
+   slew at SS            0.267 ns       0.407 ns
+
+The global route's repair now aims at 60% of the slew limit instead of
+80%. The top was built again from synthesis on the same slice views
+(after the slice's ECO). The first placement stopped on the stitch's own
+check, since timing-driven placement had buffered the nets at both ends
+of the ring chain; the stitch now follows them through buffers. The
+second run gave:
+
+========================= ============== ==============
+figure                    third layout   fourth layout
+========================= ============== ==============
+setup at SS, global route -8.6 ps        -2.7 ps
+hold at FF, global route  +9.7 ps        +9.4 ps
+cells                     52,727         54,884
+cell area                 9,054.6 um2    9,301.4 um2
+setup at SS, final        +9.9 ps        +2.3 ps
+hold at FF, final         -0.9 ps        -3.2 ps
+========================= ============== ==============
+
+The global route had no overflow, and the detailed route ended with no
+marker. The four hold misses at FF are scan inputs of the top's own
+chains, as before. The scan shift simulation passes all 41 chains of the
+final netlist, chain 40 now holding 886 flops through slices 0 to 7 and
+then the top's ring flops.

@@ -125,6 +125,14 @@ to     = ["u_slice_*.scan_in"]
 modes  = ["func"]
 reason = "scan_en is held low in functional use, so no slice flop takes its scan input; the tester changes the pins only in shift mode"
 
+# The ring chain enters slice 0 through a lockup latch from its pin
+[[crossing]]
+scheme = "static"
+from   = ["scan_in[40]"]
+to     = ["g_lockup[0].u_lockup.u_latch"]
+modes  = ["func"]
+reason = "the latch only passes scan_in[40] on to slice 0's ring chain input, which no slice flop takes while scan_en is low in functional use; the tester changes the pin only in shift mode"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
