@@ -97,3 +97,25 @@ skew reads 12.6 ps more at SS. Insertion still meets 600 ps at every
 corner. The worst hold path is the same ring path from slice 0 into
 slice 1.
 
+
+On the fourth layout of the top (ring chain in the RTL's order, slew
+repaired to 60% at global route), the script (``--out
+build/own/flat_timing_f4 --jobs 2``) gives, in the functional mode:
+
+============================ =========== =========== ===========
+figure                       SS          FF          TT
+============================ =========== =========== ===========
+skew, all registers (ps)     210.71      150.91      169.47
+skew, late latencies (ps)    147.25      106.74      117.34
+insertion, slice (ps)        597.21      413.35      477.62
+insertion, top (ps)          503.93      347.46      404.16
+setup, worst (ps)            -22.46      +162.72     +97.71
+hold, slice to top (ps)      +28.68      -6.29       +10.81
+hold, worst (ps)             +11.55      -30.79      +6.11
+============================ =========== =========== ===========
+
+The worst setup path runs from ``wr0_wready`` to a clock-gate enable
+(``_61336__clone_34/ENA``), 10.2 ps worse than in the third layout, and
+the worst hold path is still the ring path from slice 0 into slice 1.
+A drain output of slice 5 into ``own_second[256]`` of its drain stage
+misses hold by 6.29 ps at FF. Skew and flat timing stay open.

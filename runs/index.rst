@@ -65,4 +65,16 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 34   flat timing, power ratios and   both     sign-off     -12.28    \-         -29.62    \-         \-    \-           ``flat_timing.rst``,
      static drop, third layout                                                                                          ``power_ratios.rst``,
                                                                                                                         ``ir_drop.rst``
+35   detailed route and final,       top      final        +2.3      0          -3.2      0          0     9,301        ``csr_top_route.rst``
+     fourth layout
+36   whole sign-off, fourth layout   top      sign-off     +5.2      0          -3.2      \-         0     9,301        ``csr_top_signoff.rst``
+37   flat timing, power ratios and   both     sign-off     -22.46    \-         -30.79    \-         \-    \-           ``flat_timing.rst``,
+     static drop, fourth layout                                                                                         ``power_ratios.rst``,
+                                                                                                                        ``ir_drop.rst``
+38   grid trials on the routed       both     sign-off     \-        \-         \-        \-         \-    \-           ``ir_drop.rst``
+     databases (drop only)
+39   layout 4: 3.6 um straps,        slice    route        -62.4     -751.6     -55.7     0          \-    4,175        ``csr_slice_rework.rst``
+     unwidened arrays
+40   ``make signoff``, slice rebuilt slice    sign-off     -14.0     -44.6      +0.8      \-         10    4,218        ``make_signoff.rst``
+     from a clean checkout
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

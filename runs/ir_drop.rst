@@ -66,6 +66,14 @@ slices miss on VDD and two on VSS; the rest lie between 2.39% and 2.99%.
 ``ir_top_VSS.png`` is the map of this run.
 
 
+Fourth layout
+=============
+
+On the top's fourth layout (``IR_OUT=build/own/ir_drop_f4``, the same
+slice and slice power, the top's power from its fourth whole sign-off
+run) the drop over both levels is 3.069% on VDD (slice 6) and 3.111% on
+VSS (slice 4), within 0.003 points of the third layout.
+
 Grid trials on the third layout
 ===============================
 

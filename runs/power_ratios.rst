@@ -71,3 +71,21 @@ two_slice    4737.5 to 5248.5      25.556           85.407       0.328   0.40
 Both targets are met again, with idle cell power 6.9 mW below the second
 layout's.
 
+
+Fourth layout
+=============
+
+On the fourth layout of the top (run record of the routing of the top),
+the script (``scripts/power_ratios.py build/own/power_ratios_f4 --jobs
+4``) gives:
+
+============ ===================== ================ ============ ======= =======
+run          window (ns)           cells (mW)       macros (mW)  ratio   limit
+============ ===================== ================ ============ ======= =======
+workload     15047.5 to 15558.5    78.419           310.700      1.000   \-
+idle         1159.9 to 4159.8      6.063            10.312       0.077   0.15
+two_slice    4737.5 to 5248.5      25.731           85.407       0.328   0.40
+============ ===================== ================ ============ ======= =======
+
+The fourth layout's 2,157 more cells change the ratios by less than 0.1
+points.
