@@ -425,15 +425,21 @@ def count_instances(netlist, cells):
 PARASITICS_ROW = re.compile(r"^Found (\d+) (unannotated|partially unannotated) drivers\.$")
 
 
+# Each driver stands one space in; a partially annotated driver is
+# followed by its unannotated loads, two spaces in
 def parse_parasitics(report):
     counts = {}
     listed = 0
+    section = None
     for line in report.read_text().splitlines():
         match = PARASITICS_ROW.match(line)
         if match:
-            counts[match.group(2)] = int(match.group(1))
-        elif line.startswith(" ") and line.strip() and counts:
+            section = match.group(2)
+            counts[section] = int(match.group(1))
+        elif re.match(r"^ \S", line) and section:
             listed += 1
+        elif re.match(r"^  \S", line) and section == "partially unannotated" and listed:
+            continue
         elif line.strip():
             raise CannotRun(f"unparsed line in {report}: {line.strip()}")
     if len(counts) != 2 or listed != sum(counts.values()):
