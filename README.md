@@ -160,6 +160,7 @@ made afresh; a stage is skipped only when the content of its inputs is
 unchanged. `make views` builds the hand-off views of both levels (GDS,
 LEF, Liberty for each corner, netlist, SPEF and SDC), and `make signoff`
 rebuilds both levels, runs `signoff run` at each level, slice first, and
-then the project's own checks (`make own-checks`). The stage targets
+then the project's own checks (`make own-checks`). It runs all of them
+and fails at the end if any failed. The stage targets
 are `synth-`, `floorplan-`, `place-`, `cts-`, `groute-`, `route-`,
 `final-` and `views-` with `slice` or `top`, and `eco-slice`.
