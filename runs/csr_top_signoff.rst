@@ -171,8 +171,12 @@ levels        open      the slice's whole run is OPEN and predates the top's RTL
                         change, which the slice's bench reads
 ============= ========= ================================================================
 
-DRC (0 judged markers, 67 minutes), LVS, routing, bench, coverage,
-mutants and gatesim pass. The run's figures: setup +5.2 ps, hold -3.2 ps,
+The 53 registers and one output that ``rtl`` found different in the
+third layout no longer differ. The pending row had put them down to
+constant bits that synthesis drops; since the same synthesis now
+matches, that cause is not borne out, and what changed besides lockup
+latch 0 has not been traced. DRC (0 judged markers, 67 minutes), LVS,
+routing, bench, coverage, mutants and gatesim pass. The run's figures: setup +5.2 ps, hold -3.2 ps,
 9,301.4 um2 of cells, 54,884 placed cells, 963,950 um of wire, 438.2 mW
 with the slices' macros, 40,108 cells at synthesis. The pending list and
 the crossing entry were brought up to date after the run, and

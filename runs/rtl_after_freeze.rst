@@ -90,4 +90,7 @@ the ring_clk net of the slice that each feeds. The scan shift simulation
 expects the new order.
 
 The top's bench passes all 11 runs with the same cycle count (29,409
-cycles, ``signoff run --only lock,design,bench``).
+cycles, ``signoff run --only lock,design,bench``), and coverage and
+mutants pass at the top. On the fourth layout of the top, built with
+this change, ``equiv`` and ``rtl`` pass and the scan shift simulation
+passes all 41 chains (run record of the top's sign-off).
