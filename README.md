@@ -101,8 +101,8 @@ The rebuilt slice ended `SIGNOFF FAIL` (the cell over a filler, setup
 recorded for the fourth layout, with equiv, rtl, DRC and LVS passing.
 Flat timing and the power ratios could not run on the rebuilt slice's
 open nets, and the drop over both levels read 3.524%. A whole run at the
-final commit is still to be made. `make ci` passed on commit bb732ec in
-a clean clone with an empty HOME (12 min 27 s).
+final commit is still to be made. `make ci` passed on commit d686c57 in
+a clean clone with an empty HOME (12 min 18 s).
 
 ## RTL freeze
 
