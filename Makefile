@@ -206,9 +206,14 @@ do-eco-route-slice:
 	@$(call eco_step,eco,5_route.odb,5_4_eco)
 	@grep -E "^ECO:|^\[INFO (RSZ-00(32|38|40|51)|DRT-0199)\]" $(SLICE_LOG)/5_4_eco_eco.log | tail -8
 
+# The swap pass times its swaps on the extracted parasitics; a last
+# extraction reports the result (5_6_check_input.rpt).
 do-eco-swap-slice:
 	@$(call eco_step,eco_extract,5_4_eco.odb,5_5_swap)
 	@$(call eco_step,eco_swap,5_4_eco.odb,5_5_swap)
+	@grep -E "^ECO swap" $(SLICE_LOG)/5_5_swap_eco_swap.log
+	@$(call eco_step,eco_extract,5_5_swap.odb,5_6_check)
+	@sed -n '1,8p' $(SLICE_REPORT)/5_6_check_input.rpt
 	cp $(SLICE_RESULT)/5_5_swap.odb $(SLICE_ECO)
 	cp $(SLICE_ECO) $(SLICE_RESULT)/5_route.odb
 

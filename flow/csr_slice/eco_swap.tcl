@@ -9,56 +9,125 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
 # The three threshold flavours of a cell differ only in their implant
 # layers, so a swap needs no routing. The full route of the ECO moves
 # setup by some ps; this pass takes it back.
-estimate_parasitics -global_routing
+#
+# Every net keeps its extracted parasitics, and the swaps are timed on
+# them. The resizer's own swap pass re-estimated the nets of the cells
+# it swapped from global routes that a routed database no longer has,
+# and read up to 25 ps above the extraction in one rebuild.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_NAME).spef
 }
 
-# The nets on a swapped cell are estimated from their global routes,
-# which read up to 10 ps short of the extraction, so the pass aims 20 ps
-# above the target
-repair_timing -setup -setup_margin 20 -sequence vt_swap
+# Setup slack aimed at, in ps, and the hold slack that a swapped cell's
+# paths must keep at the fast corner
+set setup_target 5.0
+set hold_floor   5.0
 
-# The pass also resizes cells, which would overlap their neighbours and
-# the fill, and swaps flops, which the flow chooses itself. Only changes
-# of the threshold suffix on other cells are kept.
-set swaps {}
-set refused 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    error "eco_swap.tcl: $name was added, the pass may only swap"
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# The faster twin of a cell: LVT and RVT cells go to SLVT, the fastest.
+# Latches, clock gates and the clock tree's cells, whose output is a
+# clock net, stay.
+proc faster_twin {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match {ICG*} $name] || [string match {DLL*} $name] ||
+      [$master isBlock] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} {
+    return ""
   }
-  set old [dict get $before $name]
-  set new [[$inst getMaster] getName]
-  if {$old eq $new} {
-    continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
   }
-  set same_cell [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $new {}]}]
-  if {$same_cell && ![string match {SDF*} $old] && ![string match {DFF*} $old] &&
-      ![string match {ICG*} $old] && ![string match {DLL*} $old]} {
-    lappend swaps $name $new
-  } else {
-    incr refused
+  return ${base}_ASAP7_75t_SL
+}
+
+# Hold slack at the fast corner on an output pin of a path, in ps
+proc hold_slack {pin} {
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+proc worst {min_max corner} {
+  set ends [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "eco_swap.tcl: no $min_max path at $corner"
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+puts [format "ECO swap start: setup %.1f ps at slow, hold %.1f ps at fast" \
+        [worst max slow] [worst min fast]]
+
+# In each round the cells of the 200 worst paths under the target that
+# are not yet SLVT take their twin, unless a path through them keeps
+# less hold slack than the floor. The rounds end when no path is under
+# the target or no cell on them may change.
+set swaps [dict create]
+set held  [dict create]
+for {set round 1} {$round <= 20} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+              -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack]
+  if {![llength $ends]} {
+    break
+  }
+  # The paths are read out first: a later timing query or swap frees
+  # them
+  set outputs {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin [get_full_name [$pin instance]]
+      }
+    }
+  }
+  set changed 0
+  foreach {pin name} $outputs {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $swaps $name] || [dict exists $held $name]} {
+      continue
+    }
+    set twin [faster_twin $inst]
+    if {$twin eq "" || [hold_slack $pin] < $hold_floor} {
+      dict set held $name 1
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster $twin]
+    dict set swaps $name [list $old $twin]
+    incr changed
+  }
+  puts [format "ECO swap round %d: %d cells, setup %.1f ps, %d paths were under %.1f ps" \
+          $round $changed [worst max slow] [llength $ends] $setup_target]
+  if {!$changed} {
+    break
   }
 }
-puts "ECO: [expr {[llength $swaps] / 2}] threshold swaps, $refused other changes left out"
 
-# The resizer removes the wires of the nets on a swapped cell, so the
-# swaps are made again on a fresh copy of the database, whose wires stay
+set setup [worst max slow]
+set hold  [worst min fast]
+puts [format "ECO swap end: %d threshold swaps, setup %.1f ps at slow, hold %.1f ps at fast" \
+        [dict size $swaps] $setup $hold]
+if {$hold < 0} {
+  error "eco_swap.tcl: the swaps left hold at $hold ps"
+}
+report_checks -path_delay max -corner slow -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew}
+
+# The swaps are made again on a fresh copy of the database, so that no
+# wire can have changed
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set routed_block [[$routed getChip] getBlock]
-foreach {name master} $swaps {
-  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+dict for {name change} $swaps {
+  [$routed_block findInst $name] swapMaster [$routed findMaster [lindex $change 1]]
 }
 odb::write_db $routed $::env(RESULTS_DIR)/$::env(ECO_NAME).odb
