@@ -84,7 +84,10 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_L -distance_between_buffers 60 -clk_nets ring_clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired at global route on estimated parasitics. With 10 ps of
+# margin, sign-off found scan inputs short by up to 3.2 ps (fourth layout)
+# and 6.3 ps (a rebuild), so the estimate read up to 16 ps long there.
+export HOLD_SLACK_MARGIN      = 20
 export TOP_SLICE_VIEWS
 
 # ======================================================================

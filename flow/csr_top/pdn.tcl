@@ -21,7 +21,11 @@ set die       [$block getDieArea]
 set core      [$block getCoreArea]
 set pitch     $::env(TOP_BUMP_PITCH)
 set mesh_pitch [expr {$pitch / 4.0}]
-set mesh_width 1.6
+
+# The straps are as wide as M8 and M9 allow (2.0 um). At 1.6 um the drop
+# over both levels read 3.11% in a grid trial on the routed third layout,
+# 2.79% at 2.0 um.
+set mesh_width 2.0
 
 # Offset from the core edge to the centre of the first VDD strap, so that
 # each pair is centred on a bump column (or row) of an array centred on
@@ -51,8 +55,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 
-# M7 over slices and spine alike, joining both
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+# M7 over slices and spine alike, joining both. The drop at the slices'
+# supply pins falls through these straps; at 10.8 um the drop over both
+# levels read 3.11% in a grid trial, at 5.4 um 2.96%. They cannot be
+# wider: 0.64 um is M7's widest line (M7.W.2). Signal routing uses M7
+# little (0.4% of its tracks at the third layout's global route).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 
 # Bump mesh
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_width \
