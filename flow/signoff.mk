@@ -15,19 +15,43 @@ views: views-slice views-top
 # ======================================================================
 
 # Both levels from their sources to GDS, the sign-off command at each
-# level (slice first, since the top's run reads the slice's verdict),
-# then every check of the project's own. A failing check does not stop
-# the others; the target fails at the end if any did.
+# level, then every check of the project's own. The slice's sign-off runs
+# beside the top's build, and the own checks beside the top's sign-off;
+# the drop over both levels waits for both sign-off runs, whose power it
+# reads. The top's run reads the slice's verdict, so it starts once the
+# slice's run has ended. A failing check does not stop the others; the
+# target fails at the end if any did; without the top's views nothing
+# after them runs. The logs of the runs beside each other are in
+# build/logs.
+SIGNOFF_LOGS := build/logs
+
 signoff:
-	@failed=; \
-	for target in signoff-slice signoff-top own-checks; do \
-	  echo "== $$target"; \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	@mkdir -p $(SIGNOFF_LOGS) $(OWN); \
+	echo "== views-slice"; \
+	$(MAKE) --no-print-directory views-slice || { echo "make signoff failed: views-slice"; exit 1; }; \
+	failed=; \
+	echo "== signoff-slice (log $(SIGNOFF_LOGS)/signoff-slice.log) beside views-top"; \
+	$(MAKE) --no-print-directory signoff-slice > $(SIGNOFF_LOGS)/signoff-slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory views-top || failed="$$failed views-top"; \
+	wait $$slice || failed="$$failed signoff-slice"; \
+	tail -40 $(SIGNOFF_LOGS)/signoff-slice.log; \
+	case "$$failed" in *views-top*) \
+	  echo "make signoff failed:$$failed (signoff-top and the own checks not run)"; exit 1;; esac; \
+	echo "== signoff-top (log $(SIGNOFF_LOGS)/signoff-top.log) beside the own checks"; \
+	$(MAKE) --no-print-directory signoff-top > $(SIGNOFF_LOGS)/signoff-top.log 2>&1 & top=$$!; \
+	for check in $(OWN_CHECKS_BESIDE); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$top || failed="$$failed signoff-top"; \
+	tail -40 $(SIGNOFF_LOGS)/signoff-top.log; \
+	echo "== ir-drop"; \
+	$(MAKE) --no-print-directory ir-drop || failed="$$failed ir-drop"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
-OWN_CHECKS := cells-final flat-timing power-ratios ir-drop scan-shift-slice scan-shift-top fourstate
+OWN_CHECKS_BESIDE := cells-final flat-timing power-ratios scan-shift-slice scan-shift-top fourstate
+OWN_CHECKS        := $(OWN_CHECKS_BESIDE) ir-drop
 
 own-checks:
 	@mkdir -p $(OWN)
