@@ -84,10 +84,13 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/cts.tcl
 export CTS_ARGS               = -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_L -distance_between_buffers 60 -clk_nets ring_clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
-# Hold is repaired at global route on estimated parasitics. With 10 ps of
-# margin, sign-off found scan inputs short by up to 3.2 ps (fourth layout)
-# and 6.3 ps (a rebuild), so the estimate read up to 16 ps long there.
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired after the tree and at global route with 10 ps of
+# margin. Sign-off then found scan inputs short by up to 3.2 ps (fourth
+# layout) and 6.3 ps (a rebuild). A margin of 20 ps found 14,284
+# endpoints under it after the tree, against 4,039 at 10 ps, took 6,328
+# hold buffers against 902 and still left -34.5 ps at the fast corner
+# (trial on the fourth layout's slice views), so it was not kept.
+export HOLD_SLACK_MARGIN      = 10
 export TOP_SLICE_VIEWS
 
 # ======================================================================
