@@ -235,3 +235,43 @@ is not addressed here. The ECO's stamp in ``build/csr_slice/stamps`` was
 written after its last two steps had been run on their own, since
 ``eco.tcl`` changed only in its file names after it had made
 ``5_4_eco.odb``.
+
+7. Threshold swaps timed on the extraction
+==========================================
+
+The ECO's swap pass called the resizer's threshold-swap sequence, which
+re-estimates the nets of the cells that it swaps from global routes.
+The routed database holds none, so the estimate was optimistic: in the
+rebuild from a clean checkout (run record of ``make signoff``) the pass
+predicted +11.3 ps and the extraction afterwards read -14.0 ps. Since
+commit a39e362, ``flow/csr_slice/eco_swap.tcl`` keeps every net's
+extracted parasitics and swaps by its own loop. Each round takes the
+200 worst paths under +5 ps at the slow corner and swaps every LVT or
+RVT cell on them to SLVT, except latches, clock gates, cells that drive
+a clock net and cells with under 5 ps of hold slack. It stops when no
+path is under +5 ps or no cell may change, and fails if hold is negative
+afterwards.
+
+Run on the rebuild's ECO database (``5_4_eco.odb`` of that clean
+checkout, commit a39e362's script), it gave:
+
+.. code-block:: text
+
+   ECO swap start: setup -28.9 ps at slow, hold 0.8 ps at fast
+   ECO swap round 1: 46 cells, setup -8.2 ps, 32 paths were under 5.0 ps
+   ECO swap round 2: 8 cells, setup -8.2 ps, 4 paths were under 5.0 ps
+   ECO swap round 3: 0 cells, setup -8.2 ps, 3 paths were under 5.0 ps
+   ECO swap end: 54 threshold swaps, setup -8.2 ps at slow, hold 0.8 ps at fast
+
+A new extraction of the result read -8.2 ps at the slow corner and
++0.8 ps of hold at the fast corner, as the pass predicted (the resizer's
+pass had left -14.0 ps). Every cell of the remaining path is SLVT: it
+runs from the read data of degree-counter bank 0 (239.8 ps from the
+clock at SS) through 16 gates to ``u_degree_counter.read_forward_value[31]``.
+The RAM's clock arrives 251.4 ps after the clock port and the register's
+217.9 ps, so 33 ps of the path's budget go to the tree. The slice's
+tree builds the macros' clock pins into the same level of sinks as the
+clock gates (``flow/csr_slice/cts.tcl``); clocking the degree counter's
+RAMs earlier is the remedy that this path points to, and has not been
+tried.
+

@@ -206,3 +206,32 @@ marker. The four hold misses at FF are scan inputs of the top's own
 chains, as before. The scan shift simulation passes all 41 chains of the
 final netlist, chain 40 now holding 886 flops through slices 0 to 7 and
 then the top's ring flops.
+
+Hold margin trial
+=================
+
+The top's scan inputs missed hold at sign-off by up to 3.2 ps (fourth
+layout) and 6.3 ps (the rebuild from a clean checkout) after repair with
+10 ps of margin. A trial raised ``HOLD_SLACK_MARGIN`` to 20 ps, with the
+top's grid changed as in commit 40c3ddc, on the fourth layout's slice
+views and netlist at six threads (``make groute-top
+TOP=build/top_trial``). After the clock tree the repair found 14,284
+endpoints under the margin, inserted 6,328 hold buffers and could not
+meet the margin:
+
+============================== ============== ==============
+after the clock tree           fourth layout  trial
+============================== ============== ==============
+hold margin                    10 ps          20 ps
+endpoints under the margin     4,039          14,284
+hold buffers inserted          902            6,328
+cells                          52,485         61,892
+setup at SS                    +12.3 ps       +19.0 ps
+hold at FF                     +9.2 ps        -34.5 ps
+============================== ============== ==============
+
+The trial's global route had no overflow on the changed grid, which
+takes M7 from 1,155,216 to 1,024,265 routing resources. It was stopped
+during the global route's hold repair, and the margin went back to
+10 ps (commit a163c43). The few scan inputs that miss need a repair on
+the routed top, where their parasitics are extracted.

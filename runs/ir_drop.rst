@@ -100,6 +100,7 @@ top M7 straps at 5.4 um                       1.876         1.889         1.019 
 top M8 and M9 mesh 2.0 um wide (the layer     1.774         1.633         1.019         1.075         2.793
 maximum)
 top M7 1.088 um and mesh 2.0 um               1.621         1.462         1.019         1.075         2.640
+top M7 0.544 um at 5.4 um and mesh 2.0 um     1.599         1.539         1.019         1.075         2.618
 slice core M5 straps at 2.7 um                2.050         2.033         0.447         0.603         2.636
 slice core M5 straps at 3.24 um               2.050         2.033         0.807         0.588         2.857
 slice core M5 straps at 3.6 um                2.050         2.033         0.717         0.625         2.768
@@ -116,4 +117,12 @@ carries the current of a clock buffer alone. On this basis only the
 2.7 um straps bring the slice's VDD drop under 0.5%, and they cost about
 120 ps of setup (run record of the slice layouts). Straps at the macro halos,
 where the rows end, would serve those nodes without crowding M3 and M4
-elsewhere. Neither that nor the top's grid change has been laid out.
+elsewhere. That has not been laid out.
+
+M7 lines may be at most 0.64 um wide (rule M7.W.2 of the kit's deck),
+so the 1.088 um straps of the trial above cannot be drawn. The last
+trial keeps them 0.544 um wide and halves their pitch, with the mesh at
+2.0 um (``build/whatif/m7p_mesh.odb`` from ``pdn.tcl`` as changed, on
+the third layout). It reads 2.618% on VDD (slice 6) and 2.613% on VSS
+(slice 0) over both levels. That grid went into the top's flow; its
+layout is recorded in the run record of ``make signoff``.

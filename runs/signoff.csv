@@ -8,16 +8,16 @@ csr_slice,bench_pass1_edges_per_kcycle,8000
 csr_slice,bench_pass2_edges_per_kcycle,8000
 csr_slice,bench_two_slice_end_ns,5248.5
 csr_slice,bench_two_slice_start_ns,4737.5
-csr_slice,cell_area_um2,4193.65
+csr_slice,cell_area_um2,4217.45
 csr_slice,core_area_um2,16826
 csr_slice,die_area_um2,17988.7
-csr_slice,excepted_endpoints,3604
+csr_slice,excepted_endpoints,3560
 csr_slice,exceptions,12
-csr_slice,hold_slack_ns,0.003873
+csr_slice,hold_slack_ns,0.000761
 csr_slice,max_delays_ns,1
 csr_slice,period_ns,1
-csr_slice,power_mw,51.5185
-csr_slice,setup_slack_ns,0.02102
+csr_slice,power_mw,51.6083
+csr_slice,setup_slack_ns,-0.00816
 csr_slice,synth_cells,24546
 csr_slice,timed_endpoints,25722
 csr_slice,wire_length_um,239542

@@ -159,8 +159,10 @@ the early sign-off of the placed slice and of the top's netlist.
 made afresh; a stage is skipped only when the content of its inputs is
 unchanged. `make views` builds the hand-off views of both levels (GDS,
 LEF, Liberty for each corner, netlist, SPEF and SDC), and `make signoff`
-rebuilds both levels, runs `signoff run` at each level, slice first, and
-then the project's own checks (`make own-checks`). It runs all of them
+rebuilds both levels, runs `signoff run` at each level and the project's
+own checks (`make own-checks`). The slice's run goes beside the top's
+build, and the own checks beside the top's run; the drop over both
+levels comes last, since it reads both runs' power. It runs all of them
 and fails at the end if any failed. The stage targets
 are `synth-`, `floorplan-`, `place-`, `cts-`, `groute-`, `route-`,
 `final-` and `views-` with `slice` or `top`, and `eco-slice`.
