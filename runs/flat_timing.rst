@@ -119,3 +119,34 @@ The worst setup path runs from ``wr0_wready`` to a clock-gate enable
 the worst hold path is still the ring path from slice 0 into slice 1.
 A drain output of slice 5 into ``own_second[256]`` of its drain stage
 misses hold by 6.29 ps at FF. Skew and flat timing stay open.
+
+On the layouts of ``make signoff`` at commit a163c43 (slice and top
+rebuilt from a clean clone, the top on the new grid; ``build/own/flat_timing``
+of that clone, ``--jobs 2``), the script gives, in the functional mode:
+
+============================ =========== =========== ===========
+figure                       SS          FF          TT
+============================ =========== =========== ===========
+skew, all registers (ps)     226.63      162.35      182.90
+skew, late latencies (ps)    163.79      122.33      133.94
+insertion, slice (ps)        605.32      411.44      480.52
+insertion, top (ps)          493.05      346.25      399.93
+setup, worst (ps)            -66.57      +160.18     +96.13
+hold, slice to top (ps)      +53.78      +4.36       +23.41
+hold, worst (ps)             +17.92      -16.20      +6.41
+============================ =========== =========== ===========
+
+Insertion to the slice's registers now misses 600 ps at SS by 5.3 ps,
+at ``u_slice_6/u_degree_counter.write_value[23]``. The worst setup path
+runs from ``gen_spine[3].u_spine.down2_data[9]`` into
+``u_slice_3/in_data_q[9]``. Its report (the script's session with
+``report_checks -format full_clock_expanded`` added, run by hand on the
+clone's views) shows the spine's buffer ``place17747`` driving 50.9 fF
+through the top's wire into the slice, where the first cell, the hold
+buffer ``hold7523`` (HB4xp67), sees 761.6 ps of slew and takes 331.4 ps.
+The top's own sign-off, on the slice's Liberty view, meets setup there.
+The worst hold path is still the ring path from slice 0 into slice 1.
+On the fourth layout its report showed the top's ``ring_clk`` tree
+reaching slice 0's ring buffer at 138.7 ps and slice 1's at 342.5 ps at
+FF, a difference that the top's hold buffers on the path cover only on
+the slices' views. Skew, insertion and flat timing stay open.

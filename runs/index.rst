@@ -77,4 +77,14 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
      unwidened arrays
 40   ``make signoff``, slice rebuilt slice    sign-off     -14.0     -44.6      +0.8      \-         10    4,218        ``make_signoff.rst``
      from a clean checkout
+41   threshold swaps on the          slice    final        -8.2      -9.6       +0.8      \-         \-    4,218        ``csr_slice_route.rst``
+     extraction, rebuild's ECO
+42   grid trial: M7 at 5.4 um,       both     sign-off     \-        \-         \-        \-         \-    \-           ``ir_drop.rst``
+     mesh 2.0 um (drop only)
+43   hold margin 20 ps trial         top      clock tree   +19.0     0          -34.5     \-         \-    9,720        ``csr_top_route.rst``
+44   ``make signoff`` at a163c43     slice    sign-off     -8.2      -9.6       +0.8      \-         0     4,217        ``make_signoff.rst``
+45   ``make signoff`` at a163c43     top      sign-off     +2.2      0          -2.4      0          0     9,255        ``make_signoff.rst``
+46   flat timing, power ratios and   both     sign-off     -66.57    \-         -16.20    \-         \-    \-           ``flat_timing.rst``,
+     static drop, ``make signoff``                                                                                      ``power_ratios.rst``,
+                                                                                                                        ``ir_drop.rst``
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -74,6 +74,32 @@ slice and slice power, the top's power from its fourth whole sign-off
 run) the drop over both levels is 3.069% on VDD (slice 6) and 3.111% on
 VSS (slice 4), within 0.003 points of the third layout.
 
+Layouts of make signoff
+=======================
+
+On the layouts of ``make signoff`` at commit a163c43 (both levels
+rebuilt from a clean clone, the top with the M8 and M9 mesh at 2.0 um
+and the M7 straps at 5.4 um; ``build/own/ir_drop`` of that clone, the
+power of both levels from that run's sign-off), the script gives:
+
+========= ===== ============================= ========== =========
+level     rail  where                         drop (mV)  drop (%)
+========= ===== ============================= ========== =========
+slice     VDD   worst node                    8.632      1.233
+slice     VSS   worst node                    10.374     1.482
+top       VDD   worst node (slice 6's pins)   11.228     1.604
+top       VSS   worst node (slice 0's pins)   10.828     1.547
+both      VDD   slice 6                       19.860     2.837
+both      VSS   slice 0                       21.202     3.029
+both      VSS   slice 4                       21.161     3.023
+========= ===== ============================= ========== =========
+
+The top's drop fell as the grid trials predicted (1.604% and 1.547%
+against 1.599% and 1.539% in the trial), but the rebuilt slice drops
+more than the slice of the trials (1.233% and 1.482% against 1.019% and
+1.075%), so VSS misses 3% over both levels at slices 0 and 4 by 0.03
+points. The slice's sign-off reads 0.99% and 1.19% for the same slice.
+
 Grid trials on the third layout
 ===============================
 

@@ -7,6 +7,130 @@
 Run record: make signoff from a clean checkout
 ==============================================
 
+Two runs are recorded here, the later one first. Its layouts and
+figures, at commit a163c43, are the ones that the project hands off.
+
+1. Run at commit a163c43
+========================
+
+A fresh clone of commit 32387e0 was made on 2026-12-26 with an empty
+``build/`` folder, and ``make views-slice`` was started there at
+07:57 UTC. While it ran, the clone was brought forward to commit a39e362
+(the swap pass timed on the extraction) before the slice's ECO stage
+began, and then to a163c43. None of the later commits changes an input
+of the slice's stages before the ECO. The slice's build ended at 09:19
+(1 h 21 min at six threads). ``make signoff`` was then started in the
+same clone at commit a163c43 and ended at 11:42 (2 h 22 min): every
+slice stage was skipped as unchanged in content, the slice's sign-off
+ran beside the top's build (1 h 26 min at eight threads), and the own
+checks beside the top's sign-off (56 min, of which DRC 51 min). Commits
+after a163c43 change records, documents, ``signoff/pending`` and the
+bump list that ``make bumps-top`` writes into ``signoff/csr_top.toml``,
+none of them an input of a build stage. The clone has no
+``../shared/lock``, so the lock check was not applicable there.
+
+The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
+
+1.1 Slice
+---------
+
+The slice's whole run ended ``SIGNOFF OPEN``: 23 checks passed, and
+``slack``, ``ir``, ``rtl`` and ``record`` failed on pending rows. The
+ECO left no cell over a filler, and placement, routing, DRC, LVS and
+parasitics passed.
+
+============================ ================= ================= =================
+figure                       earlier rebuild   this run          limit
+============================ ================= ================= =================
+setup at SS                  -14.0 ps          -8.2 ps           0
+hold at FF                   +0.8 ps           +0.8 ps           0
+drop, VDD / VSS              0.99% / 1.19%     0.99% / 1.19%     0.5%
+cells (placed)               28,052            28,052
+cell area                    4,217.6 um2       4,217.5 um2
+============================ ================= ================= =================
+
+The stages up to the ECO's route gave the same figures as the earlier
+rebuild, and the new swap pass (run record of the slice's route, section 7)
+made 54 swaps, which left -8.2 ps on 2 endpoints. ``record`` failed only
+because ``runs/signoff.csv`` still held the earlier slice's figures; they
+were recorded from this slice afterwards (``signoff run
+signoff/csr_slice.toml --only exceptions,power,slack,placement
+--record``).
+
+1.2 Top
+-------
+
+The top was built on the new grid (M8 and M9 mesh 2.0 um, M7 straps at
+5.4 um). Its global route had no overflow, setup +2.4 ps and hold
++9.5 ps on estimated parasitics, and the detailed route ended with no
+marker. Its whole run ended ``SIGNOFF FAIL``: 24 checks passed, and the
+failing ones were:
+
+============= ========= ================================================================
+check         status    item
+============= ========= ================================================================
+electrical    fail      only for its pending row: no pin is over the slew limit
+clocks        fail      only for its pending row: no clock pin is over 60 ps
+record        fail      4,738 excepted endpoints against 4,742 recorded for the fourth
+                        layout
+slack         open      hold -2.4 ps at FF on 5 scan inputs (worst
+                        ``u_write_port_0.link_head[208]`` to
+                        ``gen_drain[1].gen_stage.u_stage.own_second[130]/SI``);
+                        setup +2.2 ps at SS
+ir            open      3.05% on VDD and 3.33% on VSS against 1.9% (fourth layout
+                        4.03% and 4.26%)
+levels        open      the slice's own run says ``SIGNOFF OPEN``
+============= ========= ================================================================
+
+``equiv``, ``rtl``, ``crossings``, DRC (258 rules, no judged marker),
+LVS, routing, bench, coverage (99.5% of lines, 99.1% of branches),
+mutants (90.0% and 100%) and gatesim pass. The top has 40,108 cells
+after synthesis, 54,321 placed cells and 9,255.3 um2 of cell area. Its
+pending rows and recorded figures were brought to this layout afterwards.
+
+1.3 Own checks
+--------------
+
+======================= ============ ==============================================================
+check                   result       figure
+======================= ============ ==============================================================
+gated flops, SLVT       pass         slice 98.9% and 6.6%, top 97.7% and 3.5%
+flat timing             fail         skew 226.63 ps at SS, 162.35 ps at FF, 182.90 ps at TT
+                                     (limit 100); insertion 605.32 ps at SS (limit 600), 411.44
+                                     ps at FF, 480.52 ps at TT; setup -66.57 ps at SS from
+                                     ``gen_spine[3].u_spine.down2_data[9]`` into slice 3; hold
+                                     -16.20 ps at FF from slice 0's ring output into slice 1
+power ratios            pass         idle 7.6% (5.997 mW), two slices 32.7% (25.802 mW) of the
+                                     full-load 78.951 mW
+static drop, both       fail         2.837% on VDD (slice 6), 3.029% on VSS (slice 0) and 3.023%
+levels                               (slice 4) against 3%; the slice alone 1.233% and 1.482%,
+                                     the top 1.604% and 1.547%
+scan shift              pass         slice 5 of 5 chains, top 41 of 41 chains (57,035 flops)
+four-state reset        pass         no control output unknown
+======================= ============ ==============================================================
+
+The flat setup miss lies at slice 3's input: in flat timing, the
+spine's buffer ``place17747`` drives 50.9 fF through the top's wire into
+the slice, where the first cell, a hold buffer (HB4xp67), sees 762 ps of
+slew and takes 331 ps. The top's own run, on the slice's Liberty view,
+sees neither that slew nor that delay. The flat hold miss comes from the
+top's ``ring_clk`` tree, which reached slice 1's pin about 200 ps after
+slice 0's at FF in the fourth layout (the same path read -30.79 ps
+there); the top's hold buffers on the path cover the difference on the
+slices' views, not in flat timing.
+
+1.4 Outcome
+-----------
+
+The slice and the top of this run are the hand-off layouts: ``make``
+rebuilds them from committed files, and they replace the slice of
+2026-12-25 and the top's fourth layout. Against the fourth layout the top
+gained the slew and clock slew limits and 1 point of drop at each rail,
+and lost 44 ps of flat setup and 8 ps of insertion delay.
+
+2. Earlier run at commit b153cc3
+================================
+
 ``make signoff`` was started in a fresh clone of commit b153cc3, with an
 empty ``build/`` folder, on 2026-12-26 at 02:51 UTC. It rebuilt the
 slice from its RTL to GDS in 1 h 20 min at six threads (synthesis,
@@ -24,8 +148,8 @@ taken from commit bb732ec, which lists the crossing into lockup latch 0
 and the fourth layout's pending rows; neither file is an input of the
 build. The top's sign-off took 48 minutes and the own checks 35.
 
-1. Slice
-========
+Slice
+-----
 
 The rebuilt slice differs from the slice that the top's fourth layout
 holds, which was built on 2026-12-25 with the same scripts as far as the
@@ -63,8 +187,8 @@ Why the rebuild differs has not been traced. The synthesized netlist of
 the slice in the top was not kept, so the two cannot be compared before
 placement.
 
-2. Top
-======
+Top
+---
 
 The top built on the rebuilt slice is the fourth layout's flow on other
 slice views. Its whole run ended ``SIGNOFF FAIL``: 24 checks passed, and
@@ -91,8 +215,8 @@ LVS, routing, bench, coverage, mutants and gatesim pass. The top's LVS
 traces its wiring to the slice's pins and does not look inside the
 slice, so the slice's short does not show at the top.
 
-3. Own checks
-=============
+Own checks
+----------
 
 ======================= ============ ==============================================================
 check                   result       figure
@@ -115,8 +239,8 @@ idle 7.7% (6.116 mW) and two slices 32.8% (25.930 mW) of the full-load
 79.026 mW, both within their limits, with 32 drivers partly without
 parasitics.
 
-4. Outcome
-==========
+Outcome
+-------
 
 The run is the first rebuild of both levels from committed files. It
 showed that the flow does not reproduce the slice in hand-off, that its

@@ -89,3 +89,17 @@ two_slice    4737.5 to 5248.5      25.731           85.407       0.328   0.40
 
 The fourth layout's 2,157 more cells change the ratios by less than 0.1
 points.
+
+On the layouts of ``make signoff`` at commit a163c43 (both levels
+rebuilt from a clean clone; ``build/own/power_ratios`` of that clone,
+``--jobs 4``):
+
+============ ===================== ================ ============ ======= =======
+run          window (ns)           cells (mW)       macros (mW)  ratio   limit
+============ ===================== ================ ============ ======= =======
+workload     15047.5 to 15558.5    78.951           310.699      1.000   \-
+idle         1159.9 to 4159.8      5.997            10.312       0.076   0.15
+two_slice    4737.5 to 5248.5      25.802           85.407       0.327   0.40
+============ ===================== ================ ============ ======= =======
+
+Both ratios are met, as on the fourth layout.

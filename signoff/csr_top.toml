@@ -177,427 +177,427 @@ says    = "FOURSTATE FAIL"
 from_ns = "full_load_start_ns"
 to_ns   = "full_load_end_ns"
 sources.VDD = [
-  ["M9", 25.912, 19.415],
-  ["M9", 25.912, 23.415],
-  ["M9", 25.912, 27.415],
-  ["M9", 25.912, 31.415],
-  ["M9", 25.912, 35.415],
-  ["M9", 25.912, 119.415],
-  ["M9", 25.912, 123.415],
-  ["M9", 25.912, 127.415],
-  ["M9", 25.912, 131.415],
-  ["M9", 25.912, 135.415],
-  ["M9", 25.912, 219.415],
-  ["M9", 25.912, 223.415],
-  ["M9", 25.912, 227.415],
-  ["M9", 25.912, 231.415],
-  ["M9", 25.912, 235.415],
-  ["M9", 75.912, 69.415],
-  ["M9", 75.912, 73.415],
-  ["M9", 75.912, 77.415],
-  ["M9", 75.912, 81.415],
-  ["M9", 75.912, 85.415],
-  ["M9", 75.912, 169.415],
-  ["M9", 75.912, 173.415],
-  ["M9", 75.912, 177.415],
-  ["M9", 75.912, 181.415],
-  ["M9", 75.912, 185.415],
-  ["M9", 75.912, 269.415],
-  ["M9", 75.912, 273.415],
-  ["M9", 75.912, 277.415],
-  ["M9", 75.912, 281.415],
-  ["M9", 75.912, 285.415],
-  ["M9", 125.912, 19.415],
-  ["M9", 125.912, 23.415],
-  ["M9", 125.912, 27.415],
-  ["M9", 125.912, 31.415],
-  ["M9", 125.912, 35.415],
-  ["M9", 125.912, 119.415],
-  ["M9", 125.912, 123.415],
-  ["M9", 125.912, 127.415],
-  ["M9", 125.912, 131.415],
-  ["M9", 125.912, 135.415],
-  ["M9", 125.912, 219.415],
-  ["M9", 125.912, 223.415],
-  ["M9", 125.912, 227.415],
-  ["M9", 125.912, 231.415],
-  ["M9", 125.912, 235.415],
-  ["M9", 175.912, 69.415],
-  ["M9", 175.912, 73.415],
-  ["M9", 175.912, 77.415],
-  ["M9", 175.912, 81.415],
-  ["M9", 175.912, 85.415],
-  ["M9", 175.912, 169.415],
-  ["M9", 175.912, 173.415],
-  ["M9", 175.912, 177.415],
-  ["M9", 175.912, 181.415],
-  ["M9", 175.912, 185.415],
-  ["M9", 175.912, 269.415],
-  ["M9", 175.912, 273.415],
-  ["M9", 175.912, 277.415],
-  ["M9", 175.912, 281.415],
-  ["M9", 175.912, 285.415],
-  ["M9", 225.912, 19.415],
-  ["M9", 225.912, 23.415],
-  ["M9", 225.912, 27.415],
-  ["M9", 225.912, 31.415],
-  ["M9", 225.912, 35.415],
-  ["M9", 225.912, 119.415],
-  ["M9", 225.912, 123.415],
-  ["M9", 225.912, 127.415],
-  ["M9", 225.912, 131.415],
-  ["M9", 225.912, 135.415],
-  ["M9", 225.912, 219.415],
-  ["M9", 225.912, 223.415],
-  ["M9", 225.912, 227.415],
-  ["M9", 225.912, 231.415],
-  ["M9", 225.912, 235.415],
-  ["M9", 275.912, 69.415],
-  ["M9", 275.912, 73.415],
-  ["M9", 275.912, 77.415],
-  ["M9", 275.912, 81.415],
-  ["M9", 275.912, 85.415],
-  ["M9", 275.912, 169.415],
-  ["M9", 275.912, 173.415],
-  ["M9", 275.912, 177.415],
-  ["M9", 275.912, 181.415],
-  ["M9", 275.912, 185.415],
-  ["M9", 275.912, 269.415],
-  ["M9", 275.912, 273.415],
-  ["M9", 275.912, 277.415],
-  ["M9", 275.912, 281.415],
-  ["M9", 275.912, 285.415],
-  ["M9", 325.912, 19.415],
-  ["M9", 325.912, 23.415],
-  ["M9", 325.912, 27.415],
-  ["M9", 325.912, 31.415],
-  ["M9", 325.912, 35.415],
-  ["M9", 325.912, 119.415],
-  ["M9", 325.912, 123.415],
-  ["M9", 325.912, 127.415],
-  ["M9", 325.912, 131.415],
-  ["M9", 325.912, 135.415],
-  ["M9", 325.912, 219.415],
-  ["M9", 325.912, 223.415],
-  ["M9", 325.912, 227.415],
-  ["M9", 325.912, 231.415],
-  ["M9", 325.912, 235.415],
-  ["M9", 375.912, 69.415],
-  ["M9", 375.912, 73.415],
-  ["M9", 375.912, 77.415],
-  ["M9", 375.912, 81.415],
-  ["M9", 375.912, 85.415],
-  ["M9", 375.912, 169.415],
-  ["M9", 375.912, 173.415],
-  ["M9", 375.912, 177.415],
-  ["M9", 375.912, 181.415],
-  ["M9", 375.912, 185.415],
-  ["M9", 375.912, 269.415],
-  ["M9", 375.912, 273.415],
-  ["M9", 375.912, 277.415],
-  ["M9", 375.912, 281.415],
-  ["M9", 375.912, 285.415],
-  ["M9", 425.912, 19.415],
-  ["M9", 425.912, 23.415],
-  ["M9", 425.912, 27.415],
-  ["M9", 425.912, 31.415],
-  ["M9", 425.912, 35.415],
-  ["M9", 425.912, 119.415],
-  ["M9", 425.912, 123.415],
-  ["M9", 425.912, 127.415],
-  ["M9", 425.912, 131.415],
-  ["M9", 425.912, 135.415],
-  ["M9", 425.912, 219.415],
-  ["M9", 425.912, 223.415],
-  ["M9", 425.912, 227.415],
-  ["M9", 425.912, 231.415],
-  ["M9", 425.912, 235.415],
-  ["M9", 475.912, 69.415],
-  ["M9", 475.912, 73.415],
-  ["M9", 475.912, 77.415],
-  ["M9", 475.912, 81.415],
-  ["M9", 475.912, 85.415],
-  ["M9", 475.912, 169.415],
-  ["M9", 475.912, 173.415],
-  ["M9", 475.912, 177.415],
-  ["M9", 475.912, 181.415],
-  ["M9", 475.912, 185.415],
-  ["M9", 475.912, 269.415],
-  ["M9", 475.912, 273.415],
-  ["M9", 475.912, 277.415],
-  ["M9", 475.912, 281.415],
-  ["M9", 475.912, 285.415],
-  ["M9", 525.912, 19.415],
-  ["M9", 525.912, 23.415],
-  ["M9", 525.912, 27.415],
-  ["M9", 525.912, 31.415],
-  ["M9", 525.912, 35.415],
-  ["M9", 525.912, 119.415],
-  ["M9", 525.912, 123.415],
-  ["M9", 525.912, 127.415],
-  ["M9", 525.912, 131.415],
-  ["M9", 525.912, 135.415],
-  ["M9", 525.912, 219.415],
-  ["M9", 525.912, 223.415],
-  ["M9", 525.912, 227.415],
-  ["M9", 525.912, 231.415],
-  ["M9", 525.912, 235.415],
-  ["M9", 575.912, 69.415],
-  ["M9", 575.912, 73.415],
-  ["M9", 575.912, 77.415],
-  ["M9", 575.912, 81.415],
-  ["M9", 575.912, 85.415],
-  ["M9", 575.912, 169.415],
-  ["M9", 575.912, 173.415],
-  ["M9", 575.912, 177.415],
-  ["M9", 575.912, 181.415],
-  ["M9", 575.912, 185.415],
-  ["M9", 575.912, 269.415],
-  ["M9", 575.912, 273.415],
-  ["M9", 575.912, 277.415],
-  ["M9", 575.912, 281.415],
-  ["M9", 575.912, 285.415],
-  ["M9", 625.912, 19.415],
-  ["M9", 625.912, 23.415],
-  ["M9", 625.912, 27.415],
-  ["M9", 625.912, 31.415],
-  ["M9", 625.912, 35.415],
-  ["M9", 625.912, 119.415],
-  ["M9", 625.912, 123.415],
-  ["M9", 625.912, 127.415],
-  ["M9", 625.912, 131.415],
-  ["M9", 625.912, 135.415],
-  ["M9", 625.912, 219.415],
-  ["M9", 625.912, 223.415],
-  ["M9", 625.912, 227.415],
-  ["M9", 625.912, 231.415],
-  ["M9", 625.912, 235.415],
-  ["M9", 675.912, 69.415],
-  ["M9", 675.912, 73.415],
-  ["M9", 675.912, 77.415],
-  ["M9", 675.912, 81.415],
-  ["M9", 675.912, 85.415],
-  ["M9", 675.912, 169.415],
-  ["M9", 675.912, 173.415],
-  ["M9", 675.912, 177.415],
-  ["M9", 675.912, 181.415],
-  ["M9", 675.912, 185.415],
-  ["M9", 675.912, 269.415],
-  ["M9", 675.912, 273.415],
-  ["M9", 675.912, 277.415],
-  ["M9", 675.912, 281.415],
-  ["M9", 675.912, 285.415],
+  ["M9", 25.512, 19.415],
+  ["M9", 25.512, 23.415],
+  ["M9", 25.512, 27.415],
+  ["M9", 25.512, 31.415],
+  ["M9", 25.512, 35.415],
+  ["M9", 25.512, 119.415],
+  ["M9", 25.512, 123.415],
+  ["M9", 25.512, 127.415],
+  ["M9", 25.512, 131.415],
+  ["M9", 25.512, 135.415],
+  ["M9", 25.512, 219.415],
+  ["M9", 25.512, 223.415],
+  ["M9", 25.512, 227.415],
+  ["M9", 25.512, 231.415],
+  ["M9", 25.512, 235.415],
+  ["M9", 75.512, 69.415],
+  ["M9", 75.512, 73.415],
+  ["M9", 75.512, 77.415],
+  ["M9", 75.512, 81.415],
+  ["M9", 75.512, 85.415],
+  ["M9", 75.512, 169.415],
+  ["M9", 75.512, 173.415],
+  ["M9", 75.512, 177.415],
+  ["M9", 75.512, 181.415],
+  ["M9", 75.512, 185.415],
+  ["M9", 75.512, 269.415],
+  ["M9", 75.512, 273.415],
+  ["M9", 75.512, 277.415],
+  ["M9", 75.512, 281.415],
+  ["M9", 75.512, 285.415],
+  ["M9", 125.512, 19.415],
+  ["M9", 125.512, 23.415],
+  ["M9", 125.512, 27.415],
+  ["M9", 125.512, 31.415],
+  ["M9", 125.512, 35.415],
+  ["M9", 125.512, 119.415],
+  ["M9", 125.512, 123.415],
+  ["M9", 125.512, 127.415],
+  ["M9", 125.512, 131.415],
+  ["M9", 125.512, 135.415],
+  ["M9", 125.512, 219.415],
+  ["M9", 125.512, 223.415],
+  ["M9", 125.512, 227.415],
+  ["M9", 125.512, 231.415],
+  ["M9", 125.512, 235.415],
+  ["M9", 175.512, 69.415],
+  ["M9", 175.512, 73.415],
+  ["M9", 175.512, 77.415],
+  ["M9", 175.512, 81.415],
+  ["M9", 175.512, 85.415],
+  ["M9", 175.512, 169.415],
+  ["M9", 175.512, 173.415],
+  ["M9", 175.512, 177.415],
+  ["M9", 175.512, 181.415],
+  ["M9", 175.512, 185.415],
+  ["M9", 175.512, 269.415],
+  ["M9", 175.512, 273.415],
+  ["M9", 175.512, 277.415],
+  ["M9", 175.512, 281.415],
+  ["M9", 175.512, 285.415],
+  ["M9", 225.512, 19.415],
+  ["M9", 225.512, 23.415],
+  ["M9", 225.512, 27.415],
+  ["M9", 225.512, 31.415],
+  ["M9", 225.512, 35.415],
+  ["M9", 225.512, 119.415],
+  ["M9", 225.512, 123.415],
+  ["M9", 225.512, 127.415],
+  ["M9", 225.512, 131.415],
+  ["M9", 225.512, 135.415],
+  ["M9", 225.512, 219.415],
+  ["M9", 225.512, 223.415],
+  ["M9", 225.512, 227.415],
+  ["M9", 225.512, 231.415],
+  ["M9", 225.512, 235.415],
+  ["M9", 275.512, 69.415],
+  ["M9", 275.512, 73.415],
+  ["M9", 275.512, 77.415],
+  ["M9", 275.512, 81.415],
+  ["M9", 275.512, 85.415],
+  ["M9", 275.512, 169.415],
+  ["M9", 275.512, 173.415],
+  ["M9", 275.512, 177.415],
+  ["M9", 275.512, 181.415],
+  ["M9", 275.512, 185.415],
+  ["M9", 275.512, 269.415],
+  ["M9", 275.512, 273.415],
+  ["M9", 275.512, 277.415],
+  ["M9", 275.512, 281.415],
+  ["M9", 275.512, 285.415],
+  ["M9", 325.512, 19.415],
+  ["M9", 325.512, 23.415],
+  ["M9", 325.512, 27.415],
+  ["M9", 325.512, 31.415],
+  ["M9", 325.512, 35.415],
+  ["M9", 325.512, 119.415],
+  ["M9", 325.512, 123.415],
+  ["M9", 325.512, 127.415],
+  ["M9", 325.512, 131.415],
+  ["M9", 325.512, 135.415],
+  ["M9", 325.512, 219.415],
+  ["M9", 325.512, 223.415],
+  ["M9", 325.512, 227.415],
+  ["M9", 325.512, 231.415],
+  ["M9", 325.512, 235.415],
+  ["M9", 375.512, 69.415],
+  ["M9", 375.512, 73.415],
+  ["M9", 375.512, 77.415],
+  ["M9", 375.512, 81.415],
+  ["M9", 375.512, 85.415],
+  ["M9", 375.512, 169.415],
+  ["M9", 375.512, 173.415],
+  ["M9", 375.512, 177.415],
+  ["M9", 375.512, 181.415],
+  ["M9", 375.512, 185.415],
+  ["M9", 375.512, 269.415],
+  ["M9", 375.512, 273.415],
+  ["M9", 375.512, 277.415],
+  ["M9", 375.512, 281.415],
+  ["M9", 375.512, 285.415],
+  ["M9", 425.512, 19.415],
+  ["M9", 425.512, 23.415],
+  ["M9", 425.512, 27.415],
+  ["M9", 425.512, 31.415],
+  ["M9", 425.512, 35.415],
+  ["M9", 425.512, 119.415],
+  ["M9", 425.512, 123.415],
+  ["M9", 425.512, 127.415],
+  ["M9", 425.512, 131.415],
+  ["M9", 425.512, 135.415],
+  ["M9", 425.512, 219.415],
+  ["M9", 425.512, 223.415],
+  ["M9", 425.512, 227.415],
+  ["M9", 425.512, 231.415],
+  ["M9", 425.512, 235.415],
+  ["M9", 475.512, 69.415],
+  ["M9", 475.512, 73.415],
+  ["M9", 475.512, 77.415],
+  ["M9", 475.512, 81.415],
+  ["M9", 475.512, 85.415],
+  ["M9", 475.512, 169.415],
+  ["M9", 475.512, 173.415],
+  ["M9", 475.512, 177.415],
+  ["M9", 475.512, 181.415],
+  ["M9", 475.512, 185.415],
+  ["M9", 475.512, 269.415],
+  ["M9", 475.512, 273.415],
+  ["M9", 475.512, 277.415],
+  ["M9", 475.512, 281.415],
+  ["M9", 475.512, 285.415],
+  ["M9", 525.512, 19.415],
+  ["M9", 525.512, 23.415],
+  ["M9", 525.512, 27.415],
+  ["M9", 525.512, 31.415],
+  ["M9", 525.512, 35.415],
+  ["M9", 525.512, 119.415],
+  ["M9", 525.512, 123.415],
+  ["M9", 525.512, 127.415],
+  ["M9", 525.512, 131.415],
+  ["M9", 525.512, 135.415],
+  ["M9", 525.512, 219.415],
+  ["M9", 525.512, 223.415],
+  ["M9", 525.512, 227.415],
+  ["M9", 525.512, 231.415],
+  ["M9", 525.512, 235.415],
+  ["M9", 575.512, 69.415],
+  ["M9", 575.512, 73.415],
+  ["M9", 575.512, 77.415],
+  ["M9", 575.512, 81.415],
+  ["M9", 575.512, 85.415],
+  ["M9", 575.512, 169.415],
+  ["M9", 575.512, 173.415],
+  ["M9", 575.512, 177.415],
+  ["M9", 575.512, 181.415],
+  ["M9", 575.512, 185.415],
+  ["M9", 575.512, 269.415],
+  ["M9", 575.512, 273.415],
+  ["M9", 575.512, 277.415],
+  ["M9", 575.512, 281.415],
+  ["M9", 575.512, 285.415],
+  ["M9", 625.512, 19.415],
+  ["M9", 625.512, 23.415],
+  ["M9", 625.512, 27.415],
+  ["M9", 625.512, 31.415],
+  ["M9", 625.512, 35.415],
+  ["M9", 625.512, 119.415],
+  ["M9", 625.512, 123.415],
+  ["M9", 625.512, 127.415],
+  ["M9", 625.512, 131.415],
+  ["M9", 625.512, 135.415],
+  ["M9", 625.512, 219.415],
+  ["M9", 625.512, 223.415],
+  ["M9", 625.512, 227.415],
+  ["M9", 625.512, 231.415],
+  ["M9", 625.512, 235.415],
+  ["M9", 675.512, 69.415],
+  ["M9", 675.512, 73.415],
+  ["M9", 675.512, 77.415],
+  ["M9", 675.512, 81.415],
+  ["M9", 675.512, 85.415],
+  ["M9", 675.512, 169.415],
+  ["M9", 675.512, 173.415],
+  ["M9", 675.512, 177.415],
+  ["M9", 675.512, 181.415],
+  ["M9", 675.512, 185.415],
+  ["M9", 675.512, 269.415],
+  ["M9", 675.512, 273.415],
+  ["M9", 675.512, 277.415],
+  ["M9", 675.512, 281.415],
+  ["M9", 675.512, 285.415],
 ]
 sources.VSS = [
-  ["M9", 29.112, 69.415],
-  ["M9", 29.112, 73.415],
-  ["M9", 29.112, 77.415],
-  ["M9", 29.112, 81.415],
-  ["M9", 29.112, 85.415],
-  ["M9", 29.112, 169.415],
-  ["M9", 29.112, 173.415],
-  ["M9", 29.112, 177.415],
-  ["M9", 29.112, 181.415],
-  ["M9", 29.112, 185.415],
-  ["M9", 29.112, 269.415],
-  ["M9", 29.112, 273.415],
-  ["M9", 29.112, 277.415],
-  ["M9", 29.112, 281.415],
-  ["M9", 29.112, 285.415],
-  ["M9", 79.112, 19.415],
-  ["M9", 79.112, 23.415],
-  ["M9", 79.112, 27.415],
-  ["M9", 79.112, 31.415],
-  ["M9", 79.112, 35.415],
-  ["M9", 79.112, 119.415],
-  ["M9", 79.112, 123.415],
-  ["M9", 79.112, 127.415],
-  ["M9", 79.112, 131.415],
-  ["M9", 79.112, 135.415],
-  ["M9", 79.112, 219.415],
-  ["M9", 79.112, 223.415],
-  ["M9", 79.112, 227.415],
-  ["M9", 79.112, 231.415],
-  ["M9", 79.112, 235.415],
-  ["M9", 129.112, 69.415],
-  ["M9", 129.112, 73.415],
-  ["M9", 129.112, 77.415],
-  ["M9", 129.112, 81.415],
-  ["M9", 129.112, 85.415],
-  ["M9", 129.112, 169.415],
-  ["M9", 129.112, 173.415],
-  ["M9", 129.112, 177.415],
-  ["M9", 129.112, 181.415],
-  ["M9", 129.112, 185.415],
-  ["M9", 129.112, 269.415],
-  ["M9", 129.112, 273.415],
-  ["M9", 129.112, 277.415],
-  ["M9", 129.112, 281.415],
-  ["M9", 129.112, 285.415],
-  ["M9", 179.112, 19.415],
-  ["M9", 179.112, 23.415],
-  ["M9", 179.112, 27.415],
-  ["M9", 179.112, 31.415],
-  ["M9", 179.112, 35.415],
-  ["M9", 179.112, 119.415],
-  ["M9", 179.112, 123.415],
-  ["M9", 179.112, 127.415],
-  ["M9", 179.112, 131.415],
-  ["M9", 179.112, 135.415],
-  ["M9", 179.112, 219.415],
-  ["M9", 179.112, 223.415],
-  ["M9", 179.112, 227.415],
-  ["M9", 179.112, 231.415],
-  ["M9", 179.112, 235.415],
-  ["M9", 229.112, 69.415],
-  ["M9", 229.112, 73.415],
-  ["M9", 229.112, 77.415],
-  ["M9", 229.112, 81.415],
-  ["M9", 229.112, 85.415],
-  ["M9", 229.112, 169.415],
-  ["M9", 229.112, 173.415],
-  ["M9", 229.112, 177.415],
-  ["M9", 229.112, 181.415],
-  ["M9", 229.112, 185.415],
-  ["M9", 229.112, 269.415],
-  ["M9", 229.112, 273.415],
-  ["M9", 229.112, 277.415],
-  ["M9", 229.112, 281.415],
-  ["M9", 229.112, 285.415],
-  ["M9", 279.112, 19.415],
-  ["M9", 279.112, 23.415],
-  ["M9", 279.112, 27.415],
-  ["M9", 279.112, 31.415],
-  ["M9", 279.112, 35.415],
-  ["M9", 279.112, 119.415],
-  ["M9", 279.112, 123.415],
-  ["M9", 279.112, 127.415],
-  ["M9", 279.112, 131.415],
-  ["M9", 279.112, 135.415],
-  ["M9", 279.112, 219.415],
-  ["M9", 279.112, 223.415],
-  ["M9", 279.112, 227.415],
-  ["M9", 279.112, 231.415],
-  ["M9", 279.112, 235.415],
-  ["M9", 329.112, 69.415],
-  ["M9", 329.112, 73.415],
-  ["M9", 329.112, 77.415],
-  ["M9", 329.112, 81.415],
-  ["M9", 329.112, 85.415],
-  ["M9", 329.112, 169.415],
-  ["M9", 329.112, 173.415],
-  ["M9", 329.112, 177.415],
-  ["M9", 329.112, 181.415],
-  ["M9", 329.112, 185.415],
-  ["M9", 329.112, 269.415],
-  ["M9", 329.112, 273.415],
-  ["M9", 329.112, 277.415],
-  ["M9", 329.112, 281.415],
-  ["M9", 329.112, 285.415],
-  ["M9", 379.112, 19.415],
-  ["M9", 379.112, 23.415],
-  ["M9", 379.112, 27.415],
-  ["M9", 379.112, 31.415],
-  ["M9", 379.112, 35.415],
-  ["M9", 379.112, 119.415],
-  ["M9", 379.112, 123.415],
-  ["M9", 379.112, 127.415],
-  ["M9", 379.112, 131.415],
-  ["M9", 379.112, 135.415],
-  ["M9", 379.112, 219.415],
-  ["M9", 379.112, 223.415],
-  ["M9", 379.112, 227.415],
-  ["M9", 379.112, 231.415],
-  ["M9", 379.112, 235.415],
-  ["M9", 429.112, 69.415],
-  ["M9", 429.112, 73.415],
-  ["M9", 429.112, 77.415],
-  ["M9", 429.112, 81.415],
-  ["M9", 429.112, 85.415],
-  ["M9", 429.112, 169.415],
-  ["M9", 429.112, 173.415],
-  ["M9", 429.112, 177.415],
-  ["M9", 429.112, 181.415],
-  ["M9", 429.112, 185.415],
-  ["M9", 429.112, 269.415],
-  ["M9", 429.112, 273.415],
-  ["M9", 429.112, 277.415],
-  ["M9", 429.112, 281.415],
-  ["M9", 429.112, 285.415],
-  ["M9", 479.112, 19.415],
-  ["M9", 479.112, 23.415],
-  ["M9", 479.112, 27.415],
-  ["M9", 479.112, 31.415],
-  ["M9", 479.112, 35.415],
-  ["M9", 479.112, 119.415],
-  ["M9", 479.112, 123.415],
-  ["M9", 479.112, 127.415],
-  ["M9", 479.112, 131.415],
-  ["M9", 479.112, 135.415],
-  ["M9", 479.112, 219.415],
-  ["M9", 479.112, 223.415],
-  ["M9", 479.112, 227.415],
-  ["M9", 479.112, 231.415],
-  ["M9", 479.112, 235.415],
-  ["M9", 529.112, 69.415],
-  ["M9", 529.112, 73.415],
-  ["M9", 529.112, 77.415],
-  ["M9", 529.112, 81.415],
-  ["M9", 529.112, 85.415],
-  ["M9", 529.112, 169.415],
-  ["M9", 529.112, 173.415],
-  ["M9", 529.112, 177.415],
-  ["M9", 529.112, 181.415],
-  ["M9", 529.112, 185.415],
-  ["M9", 529.112, 269.415],
-  ["M9", 529.112, 273.415],
-  ["M9", 529.112, 277.415],
-  ["M9", 529.112, 281.415],
-  ["M9", 529.112, 285.415],
-  ["M9", 579.112, 19.415],
-  ["M9", 579.112, 23.415],
-  ["M9", 579.112, 27.415],
-  ["M9", 579.112, 31.415],
-  ["M9", 579.112, 35.415],
-  ["M9", 579.112, 119.415],
-  ["M9", 579.112, 123.415],
-  ["M9", 579.112, 127.415],
-  ["M9", 579.112, 131.415],
-  ["M9", 579.112, 135.415],
-  ["M9", 579.112, 219.415],
-  ["M9", 579.112, 223.415],
-  ["M9", 579.112, 227.415],
-  ["M9", 579.112, 231.415],
-  ["M9", 579.112, 235.415],
-  ["M9", 629.112, 69.415],
-  ["M9", 629.112, 73.415],
-  ["M9", 629.112, 77.415],
-  ["M9", 629.112, 81.415],
-  ["M9", 629.112, 85.415],
-  ["M9", 629.112, 169.415],
-  ["M9", 629.112, 173.415],
-  ["M9", 629.112, 177.415],
-  ["M9", 629.112, 181.415],
-  ["M9", 629.112, 185.415],
-  ["M9", 629.112, 269.415],
-  ["M9", 629.112, 273.415],
-  ["M9", 629.112, 277.415],
-  ["M9", 629.112, 281.415],
-  ["M9", 629.112, 285.415],
-  ["M9", 679.112, 19.415],
-  ["M9", 679.112, 23.415],
-  ["M9", 679.112, 27.415],
-  ["M9", 679.112, 31.415],
-  ["M9", 679.112, 35.415],
-  ["M9", 679.112, 119.415],
-  ["M9", 679.112, 123.415],
-  ["M9", 679.112, 127.415],
-  ["M9", 679.112, 131.415],
-  ["M9", 679.112, 135.415],
-  ["M9", 679.112, 219.415],
-  ["M9", 679.112, 223.415],
-  ["M9", 679.112, 227.415],
-  ["M9", 679.112, 231.415],
-  ["M9", 679.112, 235.415],
+  ["M9", 29.512, 69.415],
+  ["M9", 29.512, 73.415],
+  ["M9", 29.512, 77.415],
+  ["M9", 29.512, 81.415],
+  ["M9", 29.512, 85.415],
+  ["M9", 29.512, 169.415],
+  ["M9", 29.512, 173.415],
+  ["M9", 29.512, 177.415],
+  ["M9", 29.512, 181.415],
+  ["M9", 29.512, 185.415],
+  ["M9", 29.512, 269.415],
+  ["M9", 29.512, 273.415],
+  ["M9", 29.512, 277.415],
+  ["M9", 29.512, 281.415],
+  ["M9", 29.512, 285.415],
+  ["M9", 79.512, 19.415],
+  ["M9", 79.512, 23.415],
+  ["M9", 79.512, 27.415],
+  ["M9", 79.512, 31.415],
+  ["M9", 79.512, 35.415],
+  ["M9", 79.512, 119.415],
+  ["M9", 79.512, 123.415],
+  ["M9", 79.512, 127.415],
+  ["M9", 79.512, 131.415],
+  ["M9", 79.512, 135.415],
+  ["M9", 79.512, 219.415],
+  ["M9", 79.512, 223.415],
+  ["M9", 79.512, 227.415],
+  ["M9", 79.512, 231.415],
+  ["M9", 79.512, 235.415],
+  ["M9", 129.512, 69.415],
+  ["M9", 129.512, 73.415],
+  ["M9", 129.512, 77.415],
+  ["M9", 129.512, 81.415],
+  ["M9", 129.512, 85.415],
+  ["M9", 129.512, 169.415],
+  ["M9", 129.512, 173.415],
+  ["M9", 129.512, 177.415],
+  ["M9", 129.512, 181.415],
+  ["M9", 129.512, 185.415],
+  ["M9", 129.512, 269.415],
+  ["M9", 129.512, 273.415],
+  ["M9", 129.512, 277.415],
+  ["M9", 129.512, 281.415],
+  ["M9", 129.512, 285.415],
+  ["M9", 179.512, 19.415],
+  ["M9", 179.512, 23.415],
+  ["M9", 179.512, 27.415],
+  ["M9", 179.512, 31.415],
+  ["M9", 179.512, 35.415],
+  ["M9", 179.512, 119.415],
+  ["M9", 179.512, 123.415],
+  ["M9", 179.512, 127.415],
+  ["M9", 179.512, 131.415],
+  ["M9", 179.512, 135.415],
+  ["M9", 179.512, 219.415],
+  ["M9", 179.512, 223.415],
+  ["M9", 179.512, 227.415],
+  ["M9", 179.512, 231.415],
+  ["M9", 179.512, 235.415],
+  ["M9", 229.512, 69.415],
+  ["M9", 229.512, 73.415],
+  ["M9", 229.512, 77.415],
+  ["M9", 229.512, 81.415],
+  ["M9", 229.512, 85.415],
+  ["M9", 229.512, 169.415],
+  ["M9", 229.512, 173.415],
+  ["M9", 229.512, 177.415],
+  ["M9", 229.512, 181.415],
+  ["M9", 229.512, 185.415],
+  ["M9", 229.512, 269.415],
+  ["M9", 229.512, 273.415],
+  ["M9", 229.512, 277.415],
+  ["M9", 229.512, 281.415],
+  ["M9", 229.512, 285.415],
+  ["M9", 279.512, 19.415],
+  ["M9", 279.512, 23.415],
+  ["M9", 279.512, 27.415],
+  ["M9", 279.512, 31.415],
+  ["M9", 279.512, 35.415],
+  ["M9", 279.512, 119.415],
+  ["M9", 279.512, 123.415],
+  ["M9", 279.512, 127.415],
+  ["M9", 279.512, 131.415],
+  ["M9", 279.512, 135.415],
+  ["M9", 279.512, 219.415],
+  ["M9", 279.512, 223.415],
+  ["M9", 279.512, 227.415],
+  ["M9", 279.512, 231.415],
+  ["M9", 279.512, 235.415],
+  ["M9", 329.512, 69.415],
+  ["M9", 329.512, 73.415],
+  ["M9", 329.512, 77.415],
+  ["M9", 329.512, 81.415],
+  ["M9", 329.512, 85.415],
+  ["M9", 329.512, 169.415],
+  ["M9", 329.512, 173.415],
+  ["M9", 329.512, 177.415],
+  ["M9", 329.512, 181.415],
+  ["M9", 329.512, 185.415],
+  ["M9", 329.512, 269.415],
+  ["M9", 329.512, 273.415],
+  ["M9", 329.512, 277.415],
+  ["M9", 329.512, 281.415],
+  ["M9", 329.512, 285.415],
+  ["M9", 379.512, 19.415],
+  ["M9", 379.512, 23.415],
+  ["M9", 379.512, 27.415],
+  ["M9", 379.512, 31.415],
+  ["M9", 379.512, 35.415],
+  ["M9", 379.512, 119.415],
+  ["M9", 379.512, 123.415],
+  ["M9", 379.512, 127.415],
+  ["M9", 379.512, 131.415],
+  ["M9", 379.512, 135.415],
+  ["M9", 379.512, 219.415],
+  ["M9", 379.512, 223.415],
+  ["M9", 379.512, 227.415],
+  ["M9", 379.512, 231.415],
+  ["M9", 379.512, 235.415],
+  ["M9", 429.512, 69.415],
+  ["M9", 429.512, 73.415],
+  ["M9", 429.512, 77.415],
+  ["M9", 429.512, 81.415],
+  ["M9", 429.512, 85.415],
+  ["M9", 429.512, 169.415],
+  ["M9", 429.512, 173.415],
+  ["M9", 429.512, 177.415],
+  ["M9", 429.512, 181.415],
+  ["M9", 429.512, 185.415],
+  ["M9", 429.512, 269.415],
+  ["M9", 429.512, 273.415],
+  ["M9", 429.512, 277.415],
+  ["M9", 429.512, 281.415],
+  ["M9", 429.512, 285.415],
+  ["M9", 479.512, 19.415],
+  ["M9", 479.512, 23.415],
+  ["M9", 479.512, 27.415],
+  ["M9", 479.512, 31.415],
+  ["M9", 479.512, 35.415],
+  ["M9", 479.512, 119.415],
+  ["M9", 479.512, 123.415],
+  ["M9", 479.512, 127.415],
+  ["M9", 479.512, 131.415],
+  ["M9", 479.512, 135.415],
+  ["M9", 479.512, 219.415],
+  ["M9", 479.512, 223.415],
+  ["M9", 479.512, 227.415],
+  ["M9", 479.512, 231.415],
+  ["M9", 479.512, 235.415],
+  ["M9", 529.512, 69.415],
+  ["M9", 529.512, 73.415],
+  ["M9", 529.512, 77.415],
+  ["M9", 529.512, 81.415],
+  ["M9", 529.512, 85.415],
+  ["M9", 529.512, 169.415],
+  ["M9", 529.512, 173.415],
+  ["M9", 529.512, 177.415],
+  ["M9", 529.512, 181.415],
+  ["M9", 529.512, 185.415],
+  ["M9", 529.512, 269.415],
+  ["M9", 529.512, 273.415],
+  ["M9", 529.512, 277.415],
+  ["M9", 529.512, 281.415],
+  ["M9", 529.512, 285.415],
+  ["M9", 579.512, 19.415],
+  ["M9", 579.512, 23.415],
+  ["M9", 579.512, 27.415],
+  ["M9", 579.512, 31.415],
+  ["M9", 579.512, 35.415],
+  ["M9", 579.512, 119.415],
+  ["M9", 579.512, 123.415],
+  ["M9", 579.512, 127.415],
+  ["M9", 579.512, 131.415],
+  ["M9", 579.512, 135.415],
+  ["M9", 579.512, 219.415],
+  ["M9", 579.512, 223.415],
+  ["M9", 579.512, 227.415],
+  ["M9", 579.512, 231.415],
+  ["M9", 579.512, 235.415],
+  ["M9", 629.512, 69.415],
+  ["M9", 629.512, 73.415],
+  ["M9", 629.512, 77.415],
+  ["M9", 629.512, 81.415],
+  ["M9", 629.512, 85.415],
+  ["M9", 629.512, 169.415],
+  ["M9", 629.512, 173.415],
+  ["M9", 629.512, 177.415],
+  ["M9", 629.512, 181.415],
+  ["M9", 629.512, 185.415],
+  ["M9", 629.512, 269.415],
+  ["M9", 629.512, 273.415],
+  ["M9", 629.512, 277.415],
+  ["M9", 629.512, 281.415],
+  ["M9", 629.512, 285.415],
+  ["M9", 679.512, 19.415],
+  ["M9", 679.512, 23.415],
+  ["M9", 679.512, 27.415],
+  ["M9", 679.512, 31.415],
+  ["M9", 679.512, 35.415],
+  ["M9", 679.512, 119.415],
+  ["M9", 679.512, 123.415],
+  ["M9", 679.512, 127.415],
+  ["M9", 679.512, 131.415],
+  ["M9", 679.512, 135.415],
+  ["M9", 679.512, 219.415],
+  ["M9", 679.512, 223.415],
+  ["M9", 679.512, 227.415],
+  ["M9", 679.512, 231.415],
+  ["M9", 679.512, 235.415],
 ]
 # End of bump feed points

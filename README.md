@@ -8,54 +8,54 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 `u_slice_0` to `u_slice_7`) sit in two rows about the spine of the top
 (`csr_top`), in ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** Both levels are at GDS. The slice in
-hand-off is the layout of the first full pass after its ECO: its whole
-`signoff run` passes 25 checks and misses static drop over its share and
-the RTL match of the renumber unit's renamed registers. The top is in
-its fourth layout, on those slice views. It meets setup, insertion
-delay, DRC, LVS, `equiv`, `rtl` and the power ratios, and its whole run
-misses hold on four scan inputs by up to 3.2 ps, slew on one pin, clock
-slew on two leaf pins by 1.1 ps, static drop and the slice cell's own
-open items. Skew over both levels also misses. All are listed in
-`signoff/pending` and below. A rebuild of both levels by `make signoff`
-from a clean checkout did not reproduce the slice in hand-off (see
-below). The RTL is frozen at commit 7bc3732; three top-level changes
-since then are listed under RTL freeze.
+**The design is not signed off.** Both levels are at GDS, built by
+`make signoff` from a clean clone of commit a163c43 (run record
+`runs/make_signoff.rst`); later commits change records, documents and
+the sign-off configuration only. The slice's whole `signoff run` ends `SIGNOFF OPEN`: 23 checks
+pass, and it misses setup by 8.2 ps on two endpoints, static drop over
+its share and the RTL match of the renumber unit's renamed registers.
+The top meets setup, slew, clock slew, DRC, LVS, `equiv`, `rtl` and the
+power ratios; it misses hold on five scan inputs by up to 2.4 ps, its
+static drop share and the slice cell's open items. Over both levels,
+skew, insertion delay, flat setup and hold, and the drop on VSS miss.
+All are listed in `signoff/pending` and below. The RTL is frozen at
+commit 7bc3732; three top-level changes since then are listed under RTL
+freeze.
 
 ![Routed top: two rows of four slices about the spine, top-level wiring shown](runs/csr_top_final.png)
 
 ## Targets and results
 
 The table compares each target of the specification with the latest
-measured figure and names the run that gave it. Slice figures come from
-its routed layout after the hold and slew ECO, top figures from the
-top's fourth routed layout, built on those slice views. The run records
-are in `runs/`.
+measured figure and names the run that gave it. Layout figures come from
+the run of `make signoff` at commit a163c43 (2026-12-26), which rebuilt
+both levels from a clean clone; the RTL figures from the same run's
+sign-off. The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, pass one | at least 7,920 edges / 1,000 cycles | 8,000 | bench `workload` (RTL) |
 | throughput, pass two | at least 7,920 edges / 1,000 cycles | 8,000 | bench `workload` (RTL) |
-| bench runs | all pass | 11 of 11 at both levels | `signoff run --only bench` |
-| mutants | 85% of 30, 70% of 20 | slice 28 of 30, 20 of 20; top 27 of 30 (90.0%, 3 proved equivalent), 20 of 20 | whole `signoff run`, each level |
+| bench runs | all pass | 11 of 11 at both levels | whole `signoff run`, each level |
+| mutants | 85% of 30, 70% of 20 | slice 28 of 30 (93.3%), 20 of 20; top 27 of 30 (90.0%, 3 proved equivalent), 20 of 20 | whole `signoff run`, each level |
 | coverage | 90% lines and branches | slice 99.4% / 99.5%, top 99.5% / 99.1% | whole `signoff run`, each level |
 | gate-level runs | pass from random and all-ones starts | 14 of 14 at each level | whole `signoff run`, each level |
 | top size | plan 17,000 cells, ceiling 34,000 x 1.5 | 40,108 cells after synthesis | whole `signoff run`, top |
 | flops behind a clock gate | at least 95% each level | slice 98.9%, top 97.7% | `scripts/check_cells.py` on the final netlists |
-| SLVT share | at most 28% each level | slice 5.9%, top 3.4% | `scripts/check_cells.py` on the final netlists |
-| slice setup and hold | no negative slack | setup +21.0 ps SS, hold +3.9 ps FF | whole `signoff run`, slice |
-| top setup | no negative slack | +5.2 ps at SS | whole `signoff run`, top |
-| top hold | no negative slack | -3.2 ps at FF (4 scan inputs) | whole `signoff run`, top |
-| top slew | 0.32 ns | 0.328 ns, 1 pin at SS | whole `signoff run`, top |
-| top clock slew | 60 ps | 61.1 ps at TT, 2 leaf pins | whole `signoff run`, top |
-| top global route | no overflow | 0 overflow | `make groute-top` |
-| clock skew, both levels | at most 100 ps | 210.71 ps SS, 150.91 ps FF, 169.47 ps TT | `scripts/flat_timing.py` |
-| insertion to slice flops | at most 600 ps | 597.21 ps SS, 413.35 ps FF, 477.62 ps TT | `scripts/flat_timing.py` |
-| flat setup and hold across levels | no negative slack | setup -22.46 ps SS (`wr0_wready` to a clock gate), hold -30.79 ps FF (slice 0 to slice 1, ring) | `scripts/flat_timing.py` |
+| SLVT share | at most 28% each level | slice 6.6%, top 3.5% | `scripts/check_cells.py` on the final netlists |
+| slice setup | no negative slack | -8.2 ps at SS (2 endpoints) | whole `signoff run`, slice |
+| slice hold | no negative slack | +0.8 ps at FF | whole `signoff run`, slice |
+| top setup | no negative slack | +2.2 ps at SS | whole `signoff run`, top |
+| top hold | no negative slack | -2.4 ps at FF (5 scan inputs) | whole `signoff run`, top |
+| top slew and clock slew | 0.32 ns, 60 ps | met | whole `signoff run`, top |
+| top global route | no overflow | 0 overflow | `make groute-top` in `make signoff` |
+| clock skew, both levels | at most 100 ps | 226.63 ps SS, 162.35 ps FF, 182.90 ps TT | `scripts/flat_timing.py` |
+| insertion to slice flops | at most 600 ps | 605.32 ps SS, 411.44 ps FF, 480.52 ps TT | `scripts/flat_timing.py` |
+| flat setup and hold across levels | no negative slack | setup -66.57 ps SS (spine into slice 3), hold -16.20 ps FF (slice 0 to slice 1, ring) | `scripts/flat_timing.py` |
 | DRC and LVS | clean | clean at both levels | whole `signoff run`, each level |
-| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.82% VDD, 0.86% VSS; top 4.03% VDD, 4.26% VSS | whole `signoff run`, each level |
-| static IR drop over both levels | 3% at 1.25 x full load | 3.069% VDD, 3.111% VSS | `scripts/ir_drop.tcl` |
-| idle / two-slice power | 15% / 40% of full load | 7.7% / 32.8% (6.06 and 25.73 mW against 78.42 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
+| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.99% VDD, 1.19% VSS; top 3.05% VDD, 3.33% VSS | whole `signoff run`, each level |
+| static IR drop over both levels | 3% at 1.25 x full load | 2.837% VDD, 3.029% VSS | `scripts/ir_drop.tcl` |
+| idle / two-slice power | 15% / 40% of full load | 7.6% / 32.7% (6.00 and 25.80 mW against 78.95 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
 | control outputs known after reset | no unknown | none unknown | `scripts/fourstate.sh` (Icarus) |
 | scan shift | every chain | slice 5 of 5, top 41 of 41 (57,035 flops) | `scripts/scan_shift.py` on the final netlists |
 
@@ -63,46 +63,51 @@ are in `runs/`.
 
 Closed in `doc/design_review.rst` are the findings that the RTL runs
 cover, the reset cases on the final netlists of both levels (R3 to R5,
-S1), the top's routing congestion (R9) and the insertion delay (R11),
-which the flat timing script now finds within 600 ps at every corner.
-Still open are the skew over both levels (R10) and the static drop
-(R12). The misses are listed with their figures and causes in
-`signoff/pending`. The main ones are:
+S1) and the top's routing congestion (R9). Open are the skew over both
+levels (R10), the insertion delay (R11), which the fourth layout met at
+597.21 ps and this one misses by 5.3 ps, and the static drop (R12). The
+misses are listed with their figures and causes in `signoff/pending`.
+The main ones are:
 
-- Skew over both levels misses by about 111 ps at SS. The slice's own
-  tree spans 109 ps after routing; a balance of its branches at the tree
-  stage did not survive global routing (run record of the slice layouts
-  tried).
-- Static drop misses at both levels and over both (3.111% against 3%).
-  Most of it is the top's, at the pins of the slices far from the spine's
-  centre. Grid trials on the routed databases (run record of the static
-  drop) put the drop over both levels at 2.640% with the widest M8/M9
-  mesh and doubled M7 straps. Denser M5 straps over the whole slice cost
-  60 to 120 ps of setup after routing; its worst nodes lie at row ends
-  beside the macros.
-- The top's hold on four scan inputs (-3.2 ps) and slew on one pin need
-  a repair on the routed top; an ECO tried for it stopped at its global
-  route. Two leaf clock pins read 61.1 ps of slew against 60 ps at TT.
-- `equiv` and `rtl` pass at the top since the ring chain runs in the
-  RTL's order (fourth layout). The slice's `rtl` miss is the register
-  naming of widened arrays; unwidened arrays met timing at global route
-  in trial layouts but not after routing with denser straps.
+- Skew over both levels misses by about 127 ps at SS. The slice's own
+  tree spans 124 ps after routing; a balance of its branches at the
+  tree stage did not survive global routing (run record of the slice
+  layouts tried).
+- Flat setup misses by 66.57 ps at slice 3's input: the spine's buffer
+  drives 50.9 fF through the top's wire into the slice, whose first cell,
+  a hold buffer, then sees 762 ps of slew. The top's run on the slice's
+  Liberty view does not see it. Flat hold misses by 16.20 ps on the ring
+  from slice 0 to slice 1, whose `ring_clk` pin the top's tree reaches
+  about 200 ps later.
+- The slice misses setup by 8.2 ps from a degree-counter RAM through 16
+  SLVT gates; the RAM's clock arrives 33 ps after the capturing
+  register's. Its swap pass now times swaps on the extracted parasitics
+  (commit a39e362), which took the rebuild from -14.0 to -8.2 ps.
+- Static drop: the top's grid now has the widest M8/M9 mesh (2.0 um) and
+  M7 straps at 5.4 um, which took the top's share from 4.03% and 4.26%
+  to 3.05% and 3.33%, and the drop over both levels to 2.837% on VDD
+  and 3.029% on VSS against 3%. The slice misses its own share (0.99%
+  and 1.19% against 0.5%) at row ends beside the macros; denser M5
+  straps over the whole slice cost 60 to 120 ps of setup after routing.
+- The top's hold on five scan inputs (-2.4 ps) needs a repair on the
+  routed top; a hold margin of 20 ps at the tree took 6,328 buffers and
+  still missed (run record of the top's routing).
+- `equiv` and `rtl` pass at the top. The slice's `rtl` miss is the
+  register naming of widened arrays; unwidened arrays met timing at
+  global route in trial layouts but not after routing with denser straps.
 - The top is 2.4 times its planned size, mostly in the drain chains.
-- `make signoff` from a clean checkout rebuilt a slice that differs from
-  the one in hand-off. Its ECO's threshold-swap pass widened one cell
-  over a filler (placement, routing, DRC and LVS failed there), and
-  setup missed by 14.0 ps. The swap pass now keeps threshold changes
-  only (commit 7c540ff), which has not yet been through a whole rebuild.
 
-`make signoff` was run once from a clean checkout (commit b153cc3 for
-the slice, 763cc02 for the rest, run record `runs/make_signoff.rst`).
-The rebuilt slice ended `SIGNOFF FAIL` (the cell over a filler, setup
--14.0 ps), the top on it `SIGNOFF FAIL` only on rows and figures
-recorded for the fourth layout, with equiv, rtl, DRC and LVS passing.
-Flat timing and the power ratios could not run on the rebuilt slice's
-open nets, and the drop over both levels read 3.524%. A whole run at the
-final commit is still to be made. `make ci` passed on commit d686c57 in
-a clean clone with an empty HOME (12 min 18 s).
+`make signoff` ran from a clean clone at commit a163c43 (run record
+`runs/make_signoff.rst`) in 3 h 44 min in all: the slice's build 1 h
+21 min, then the rest 2 h 22 min. It failed on flat timing, the drop
+over both levels and the top's sign-off, which failed only on two
+pending rows for misses that this layout no longer has and on one
+recorded figure; the rows and figures were renewed from it afterwards.
+The slice's sign-off ended `SIGNOFF OPEN`. An earlier run from a clean
+checkout (commit b153cc3) did not reproduce the slice then in hand-off;
+the layouts of this run replace both that slice and the top's fourth
+layout. `make ci` passed on commit b961dd3 in a clean clone with an
+empty HOME (12 min 32 s).
 
 ## RTL freeze
 
