@@ -119,12 +119,19 @@ slice 0's at FF in the fourth layout (the same path read -30.79 ps
 there); the top's hold buffers on the path cover the difference on the
 slices' views, not in flat timing.
 
+The slice's own tree reaches its latest register 293.1 ps after its
+``clk`` pin at SS (168.8 ps for the earliest), against the slice's
+250 ps share of the insertion budget; that miss is listed as
+``slice_insertion``.
+
 1.4 Outcome
 -----------
 
 The slice and the top of this run are the hand-off layouts: ``make``
 rebuilds them from committed files, and they replace the slice of
-2026-12-25 and the top's fourth layout. Against the fourth layout the top
+2026-12-25 and the top's fourth layout. ``runs/csr_slice_final.png``
+and ``runs/csr_top_final.png`` are drawn from them (``make
+picture-final-slice`` and ``make picture-final-top`` in the clone). Against the fourth layout the top
 gained the slew and clock slew limits and 1 point of drop at each rail,
 and lost 44 ps of flat setup and 8 ps of insertion delay.
 
