@@ -235,3 +235,22 @@ takes M7 from 1,155,216 to 1,024,265 routing resources. It was stopped
 during the global route's hold repair, and the margin went back to
 10 ps (commit a163c43). The few scan inputs that miss need a repair on
 the routed top, where their parasitics are extracted.
+
+Threshold swaps for the scan inputs' hold
+=========================================
+
+On the top of ``make signoff`` at commit a163c43, a trial script (kept
+outside the repository) timed the shift mode at FF in OpenROAD with
+sign-off's libraries, database and extracted parasitics, and read the
+same worst hold slack as sign-off, -2.41 ps. It then gave cells on the
+failing paths that serve a scan input alone a slower threshold flavour.
+The worst path runs from ``u_write_port_0.link_head[208]/QN`` through
+one hold buffer that is already RVT (``hold27883``, BUFx2) to
+``gen_drain[1].gen_stage.u_stage.own_second[130]/SI``; its capturing
+register's clock arrives 58.4 ps after the launching one's. No cell on
+that path can be made slower by a swap, so the slack stayed at
+-2.41 ps. The trial also swapped the clock input's buffer ``wire20158``,
+which lies on the clock path of every failing path: its filter let a
+clock-network cell through. Its database was not written. A repair of
+these endpoints needs a delay cell or a buffer more, with a route of
+the changed nets.
