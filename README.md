@@ -106,8 +106,8 @@ recorded figure; the rows and figures were renewed from it afterwards.
 The slice's sign-off ended `SIGNOFF OPEN`. An earlier run from a clean
 checkout (commit b153cc3) did not reproduce the slice then in hand-off;
 the layouts of this run replace both that slice and the top's fourth
-layout. `make ci` passed on commit b961dd3 in a clean clone with an
-empty HOME (12 min 32 s).
+layout. `make ci` passed on commit 0619a53 in a clean clone with an
+empty HOME (12 min 7 s).
 
 ## RTL freeze
 
