@@ -232,12 +232,16 @@ do-final-slice:
 
 # Hand-off views of the routed slice: abstract LEF, and SPEF and Liberty
 # at each corner, each corner in its own session (with several loaded,
-# every view would get the slow clock-to-output), then netlist and SDC
+# every view would get the slow clock-to-output), then netlist and SDC.
+# The models' arcs are taken with an ideal edge at each data input, and
+# each such input carries the limit below (ps) for the parent's repair.
+VIEW_INPUT_SLEW := 200
+
 SLICE_VIEW_CORNERS = slow:SS fast:FF typical:TT
-SLICE_VIEW_INPUTS  = $(SLICE)/stamps/final flow/lib/views.tcl flow/lib/libs.tcl $(SLICE_SDC)
+SLICE_VIEW_INPUTS  = $(SLICE)/stamps/final flow/lib/views.tcl flow/lib/libs.tcl flow/lib/liberty.tcl $(SLICE_SDC)
 
 views-slice abstract-slice: final-slice
-	@$(call run_stage,$(SLICE)/stamps/views,$(SLICE_VIEW_INPUTS),$(SLICE_VIEW_CORNERS) $(TOOL_WORDS),do-views-slice,$(SLICE_VIEWS)/csr_slice.lef $(SLICE_VIEWS)/csr_slice.v)
+	@$(call run_stage,$(SLICE)/stamps/views,$(SLICE_VIEW_INPUTS),$(SLICE_VIEW_CORNERS) $(VIEW_INPUT_SLEW) $(TOOL_WORDS),do-views-slice,$(SLICE_VIEWS)/csr_slice.lef $(SLICE_VIEWS)/csr_slice.v)
 
 do-views-slice:
 	rm -rf $(SLICE_VIEWS)
@@ -246,7 +250,7 @@ do-views-slice:
 	  name=$${view%%:*}; corner=$${view##*:}; \
 	  echo "views: $$name ($$corner)"; \
 	  VIEW_ODB=$(SLICE_FINAL)/csr_slice.odb VIEW_SDC=$(SLICE_SDC) VIEW_CORNER=$$corner VIEW_VT='$(SYNTH_VT)' \
-	  VIEW_MACRO_LIBS='$(SLICE_MACRO_LIBS)' VIEW_NAME=$$name VIEW_DIR=$(SLICE_VIEWS) \
+	  VIEW_MACRO_LIBS='$(SLICE_MACRO_LIBS)' VIEW_NAME=$$name VIEW_DIR=$(SLICE_VIEWS) VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) \
 	  VIEW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_splash -threads $(SLICE_CORES) flow/lib/views.tcl \
 	    > $(SLICE_VIEWS)/$$name.log 2>&1 || { tail -20 $(SLICE_VIEWS)/$$name.log; exit 1; }; \

@@ -45,7 +45,7 @@ ci-slice-views: place-slice
 	  name=$${view%%:*}; corner=$${view##*:}; \
 	  if [ $$name = slow ]; then lef=$(CI_VIEWS)/csr_slice.lef; else lef=; fi; \
 	  VIEW_ODB=$(SLICE_PLACED) VIEW_SDC=$(SLICE_SDC) VIEW_CORNER=$$corner VIEW_VT='$(SYNTH_VT)' \
-	  VIEW_MACRO_LIBS='$(SLICE_MACRO_LIBS)' VIEW_LIB=$(CI_VIEWS)/csr_slice_$$name.lib VIEW_LEF=$$lef \
+	  VIEW_MACRO_LIBS='$(SLICE_MACRO_LIBS)' VIEW_LIB=$(CI_VIEWS)/csr_slice_$$name.lib VIEW_LEF=$$lef VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_splash -threads $(CI_CORES) flow/lib/placed_views.tcl \
 	    > $(CI_VIEWS)/$$name.log 2>&1 || { tail -20 $(CI_VIEWS)/$$name.log; exit 1; }; \
 	done

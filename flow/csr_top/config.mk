@@ -72,6 +72,11 @@ export PRE_RESIZE_TCL               = $(TOP_FLOW)/resize.tcl
 export POST_RESIZE_TCL              = $(TOP_FLOW)/repair.tcl
 export POST_DETAIL_PLACE_TCL        = $(TOP_FLOW)/report.tcl
 
+# Slew is repaired to 80% of each limit (percent below), since routing
+# lengthens nets past their estimates. The slices' data inputs allow
+# 200 ps in their views.
+export SLEW_MARGIN                  = 20
+
 # ======================================================================
 # Clock tree
 # ======================================================================

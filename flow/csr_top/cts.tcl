@@ -88,6 +88,11 @@ clock_place [$root_input getInst] {*}[clock_centre [lrange $root_loads 0 7]]
 # With BUFx16f stages 60 um apart (about 45 ps each at SS) the far
 # trunks took 373 ps before balance, and the insertion delay to the
 # slice flops missed 600 ps.
+#
+# The last repeater stands at the pin. One that stopped up to 120 um
+# short of it left the slice's first buffer an edge of 73 to 128 ps at
+# SS in flat timing, where the slice's view counts an ideal edge at its
+# pin, and the slices' first buffers spread over 30 ps.
 set step [expr {round(120 * $dbu)}]
 foreach entry $slice_gates {
   lassign $entry gate location pin
@@ -97,11 +102,11 @@ foreach entry $slice_gates {
   set along  [expr {$pin_x - $gate_x}]
   set across [expr {$pin_y - $gate_y}]
   set length [expr {abs($along) + abs($across)}]
-  set count  [expr {($length + $step - 1) / $step - 1}]
+  set count  [expr {($length + $step - 1) / $step}]
 
   set load $pin
   for {set index $count} {$index > 0} {incr index -1} {
-    set distance [expr {$length * $index / ($count + 1)}]
+    set distance [expr {$length * $index / $count}]
     if {$distance <= abs($along)} {
       set x [expr {$gate_x + ($along < 0 ? -$distance : $distance)}]
       set y $gate_y
@@ -269,5 +274,27 @@ puts [format "cts: %d top registers from %.1f to %.1f ps, mean %.1f ps, after %d
 # then stopped at the ring words into slice 0, 81 ps short. The stock
 # builder is still called by the flow and finds no net left to build.
 set ring_sinks [clock_tree ring_clk {8 4} 8 BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L clock_trunk 100]
+
+# The slices' ring_clk pins are balanced with the top's ring registers.
+# Left out, slice 1's pin was reached 200 ps after slice 0's, and the
+# ring words from slice 0 into slice 1 missed hold by 16 ps in flat
+# timing while the slice's timing view showed them met.
+#
+# clock_balance names its buffers clock_balance_1 and up, so those of
+# the clk tree take the prefix clk_ first.
+foreach inst [$block getInsts] {
+  if {[string match clock_balance_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    $inst rename clk_[$inst getName]
+    $net rename clk_[$net getName]
+  }
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  set buffer [$block findInst ring_clk_macro_u_slice_${index}_ring_clk]
+  if {$buffer eq "NULL"} {
+    error "cts: no ring_clk buffer for u_slice_$index"
+  }
+  lappend ring_sinks [$buffer findITerm A]
+}
 clock_balance $ring_sinks BUFx2_ASAP7_75t_L 25.0
 

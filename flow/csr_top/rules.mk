@@ -159,10 +159,10 @@ do-final-top:
 
 # Each corner reads the slice's view of that corner
 TOP_VIEW_CORNERS = slow:SS fast:FF typical:TT
-TOP_VIEW_INPUTS  = $(TOP)/stamps/final flow/lib/views.tcl flow/lib/libs.tcl constraints/csr_top.func.sdc
+TOP_VIEW_INPUTS  = $(TOP)/stamps/final flow/lib/views.tcl flow/lib/libs.tcl flow/lib/liberty.tcl constraints/csr_top.func.sdc
 
 views-top: final-top
-	@$(call run_stage,$(TOP)/stamps/views,$(TOP_VIEW_INPUTS),$(TOP_VIEW_CORNERS) $(TOOL_WORDS),do-views-top,$(TOP_VIEWS_OUT)/csr_top.lef $(TOP_VIEWS_OUT)/csr_top.v)
+	@$(call run_stage,$(TOP)/stamps/views,$(TOP_VIEW_INPUTS),$(TOP_VIEW_CORNERS) $(VIEW_INPUT_SLEW) $(TOOL_WORDS),do-views-top,$(TOP_VIEWS_OUT)/csr_top.lef $(TOP_VIEWS_OUT)/csr_top.v)
 
 do-views-top:
 	rm -rf $(TOP_VIEWS_OUT)
@@ -171,7 +171,7 @@ do-views-top:
 	  name=$${view%%:*}; corner=$${view##*:}; slice=$${name/handoff/slow}; \
 	  echo "views: $$name ($$corner)"; \
 	  VIEW_ODB=$(TOP_FINAL)/csr_top.odb VIEW_SDC=constraints/csr_top.func.sdc VIEW_CORNER=$$corner VIEW_VT='$(SYNTH_VT)' \
-	  VIEW_MACRO_LIBS=$(TOP_VIEWS)/csr_slice_$$slice.lib VIEW_NAME=$$name VIEW_DIR=$(TOP_VIEWS_OUT) \
+	  VIEW_MACRO_LIBS=$(TOP_VIEWS)/csr_slice_$$slice.lib VIEW_NAME=$$name VIEW_DIR=$(TOP_VIEWS_OUT) VIEW_INPUT_SLEW=$(VIEW_INPUT_SLEW) \
 	  VIEW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_splash -threads $(TOP_CORES) flow/lib/views.tcl \
 	    > $(TOP_VIEWS_OUT)/$$name.log 2>&1 || { tail -20 $(TOP_VIEWS_OUT)/$$name.log; exit 1; }; \

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] libs.tcl]
+source [file join [file dirname [info script]] liberty.tcl]
 
-foreach name {VIEW_ODB VIEW_SDC VIEW_CORNER VIEW_VT VIEW_LIB FLOW_HOME} {
+foreach name {VIEW_ODB VIEW_SDC VIEW_CORNER VIEW_VT VIEW_LIB VIEW_INPUT_SLEW FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "views.tcl: $name is not set"
   }
@@ -31,6 +32,7 @@ estimate_parasitics -placement
 # The model would carry the source latency in every arc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)
+liberty_input_slew $::env(VIEW_LIB) $::env(VIEW_INPUT_SLEW)
 
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] libs.tcl]
+source [file join [file dirname [info script]] liberty.tcl]
 
-foreach name {VIEW_ODB VIEW_SDC VIEW_CORNER VIEW_VT VIEW_NAME VIEW_DIR VIEW_RCX FLOW_HOME} {
+foreach name {VIEW_ODB VIEW_SDC VIEW_CORNER VIEW_VT VIEW_NAME VIEW_DIR VIEW_RCX VIEW_INPUT_SLEW FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "views.tcl: $name is not set"
   }
@@ -76,6 +77,8 @@ report_clock_latency -digits 1
 # The model would carry the source latency in every arc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$name $dir/${design}_$name.lib
+
+liberty_input_slew $dir/${design}_$name.lib $::env(VIEW_INPUT_SLEW)
 
 if {$name eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $dir/$design.lef
