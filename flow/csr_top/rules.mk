@@ -42,9 +42,9 @@ ifndef TOP_FILES
 TOP_FILES := $(shell $(PYTHON) flow/csr_top/rtl_files.py designs/csr_top.json csr_slice)
 endif
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top views-top signoff-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top views-top signoff-top
 .PHONY: picture-top picture-final-top congestion-top bumps-top early-top
-.PHONY: do-synth-top do-floorplan-top do-place-top do-cts-top do-groute-top do-route-top do-final-top do-views-top
+.PHONY: do-synth-top do-floorplan-top do-place-top do-cts-top do-groute-top do-route-top do-eco-top do-final-top do-views-top
 
 # ======================================================================
 # Synthesis
@@ -138,12 +138,43 @@ do-route-top:
 	@grep -E "^\[INFO DRT-0199\]|Total wire length =|Total number of vias =" $(TOP_LOG)/5_2_route.log | tail -3
 
 # ======================================================================
+# Hold ECO on the extracted routed top
+# ======================================================================
+
+# Hold is repaired to 3 ps at FF on the extraction, and no repair may
+# take a path under 5 ps of setup slack. The final stage reads
+# 5_route.odb, so the ECO's result takes its place.
+TOP_ECO          := $(TOP)/csr_top.eco.odb
+TOP_ECO_HOOKS    := $(addprefix flow/csr_top/,eco_extract.tcl eco_hold.tcl) flow/lib/report.tcl
+TOP_ECO_MARGINS  := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=5
+TOP_ECO_INPUTS    = $(TOP)/stamps/route $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_SDC)
+
+# $(call top_eco_step,SCRIPT)
+top_eco_step = echo "$(1): 5_route.odb to 5_4_eco"; \
+  ECO_INPUT=5_route.odb ECO_NAME=5_4_eco $(TOP_ECO_MARGINS) $(TOP_ORFS_RUN) run \
+    RUN_SCRIPT=$(CURDIR)/flow/csr_top/$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) > /dev/null || \
+  { tail -20 $(TOP_LOG)/5_4_eco_$(1).log; exit 1; }
+
+eco-top: route-top
+	@$(call run_stage,$(TOP)/stamps/eco,$(TOP_ECO_INPUTS),$(TOP_ORFS_WORDS) $(TOP_ECO_MARGINS),do-eco-top,$(TOP_ECO))
+
+do-eco-top:
+	cp $(TOP_ROUTED) $(TOP_RESULT)/5_route.odb
+	rm -f $(TOP_RESULT)/5_4_eco.odb
+	@$(call top_eco_step,eco_extract)
+	@sed -n '1,9p' $(TOP_REPORTS)/5_4_eco_input.rpt
+	@$(call top_eco_step,eco_hold)
+	@grep -E "^ECO:|^worst slack|^\[INFO (RSZ-00(32|38|40|51)|DRT-0199)\]" $(TOP_LOG)/5_4_eco_eco_hold.log | tail -8
+	cp $(TOP_RESULT)/5_4_eco.odb $(TOP_ECO)
+	cp $(TOP_ECO) $(TOP_RESULT)/5_route.odb
+
+# ======================================================================
 # Final database, extraction, report and GDS with the slice merged in
 # ======================================================================
 
-TOP_FINAL_INPUTS = $(TOP)/stamps/route $(TOP_CONFIG) $(TOP_FINAL_HOOKS) $(TOP_SLICE_GDS)
+TOP_FINAL_INPUTS = $(TOP)/stamps/eco $(TOP_CONFIG) $(TOP_FINAL_HOOKS) $(TOP_SLICE_GDS)
 
-final-top gds-top: route-top
+final-top gds-top: eco-top
 	@$(call run_stage,$(TOP)/stamps/final,$(TOP_FINAL_INPUTS),$(TOP_ORFS_WORDS),do-final-top,$(TOP_FINAL)/csr_top.odb $(TOP_FINAL)/csr_top.gds)
 
 do-final-top:

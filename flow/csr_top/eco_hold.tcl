@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------
+# eco_hold.tcl               Hold ECO on the routed top
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+load_design $::env(ECO_INPUT) 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# Scan paths are timed as in the flow, with the test pins free
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# ======================================================================
+# Snapshot
+# ======================================================================
+
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] \
+    [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+# The flow repairs hold on estimated parasitics, and a few scan inputs
+# came out of routing 2 to 3 ps short at FF. Here hold is repaired on
+# the extraction of the routed top, to the margin below, and no repair
+# may take a path's setup slack under the setup margin. Nets that the
+# repair leaves alone keep their extracted parasitics.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_NAME).spef
+}
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+report_worst_slack -min -digits 1
+
+# ======================================================================
+# Placement of new cells
+# ======================================================================
+
+# Cells that kept their master are locked, so that only the new and
+# resized ones are legalized
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] &&
+      [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed_cells $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && $inst ni $changed_cells} {
+    $inst setPlacementStatus [lindex [dict get $before_cells $name] 1]
+  }
+}
+check_placement -verbose
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+# Only the nets whose pins changed lose their wires; the router keeps
+# the others
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    incr changed_nets
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "ECO: [llength $changed_cells] new or resized cells, $changed_nets new or changed nets"
+
+global_route -end_incremental
+set arguments {}
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -verbose 1 {*}$arguments
+if {![design_is_routed]} {
+  error "ECO: unrouted nets after detailed routing"
+}
+
+# ======================================================================
+# Fill and supplies
+# ======================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_NAME).odb
