@@ -81,3 +81,15 @@ dict for {index gate} $gates {
 
 puts [format "clock_root: 8 slice clock gates at (%.2f, %.2f) um" \
         [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+
+# ======================================================================
+# Lockup latches
+# ======================================================================
+
+# Stitching and the tree find each slice's ring-chain lockup latch as the
+# driver of its scan_in[4], so those nets are kept from repair until the
+# tree is built (post_cts.tcl frees them). The timing-driven placement
+# buffered them once the slices' data inputs carried a slew limit.
+foreach index {0 1 2 3 4 5 6 7} {
+  [[[$block findInst u_slice_$index] findITerm {scan_in[4]}] getNet] setDoNotTouch 1
+}

@@ -89,8 +89,10 @@ check_placement -verbose
 # Routing
 # ======================================================================
 
-# Only the nets whose pins changed lose their wires; the router keeps
-# the others
+# Every signal wire is removed and the router starts again from the
+# global routes, which the changed nets renew. With only the changed
+# nets' wires removed, the router stopped in pin access on a scan
+# enable that the repair had not touched (DRT-1231), as in the slice.
 set changed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -99,10 +101,10 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
     incr changed_nets
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 puts "ECO: [llength $changed_cells] new or resized cells, $changed_nets new or changed nets"

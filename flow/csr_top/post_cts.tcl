@@ -49,6 +49,11 @@ if {$flop eq "NULL"} {
 set input [clock_buffer ring_tail_lockup_clock BUFx4_ASAP7_75t_L [list [$tail findITerm CLK]]]
 $input connect [[$flop findITerm CLK] getNet]
 
+# The nets from the latches into the slices are free for repair again
+foreach index {0 1 2 3 4 5 6 7} {
+  [[[$block findInst u_slice_$index] findITerm {scan_in[4]}] getNet] setDoNotTouch 0
+}
+
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 150
 
