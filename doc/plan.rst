@@ -378,8 +378,10 @@ itself is clocked near the root. The path from those registers to the gate
 has the period less the latency difference, about 480 ps at SS, so the
 logic between them is kept shallow.
 
-``ring_clk`` has a separate tree without a latency target. It meets ``clk``
-only at two-flop synchronizers (``req``, ``ack``, ``wake`` and the
+``ring_clk`` has a separate tree without a latency target. Its balance
+takes in the eight slices' ``ring_clk`` pins with the top's ring
+registers, because the ring words pass straight from one slice into the
+next. It meets ``clk`` only at two-flop synchronizers (``req``, ``ack``, ``wake`` and the
 power-on detection), whose paths are bounded by a maximum delay that
 ignores clock latency.
 
@@ -405,6 +407,11 @@ ports                                      level          external delay
 
 No path runs from one slice to another, and none crosses the spine in one
 cycle.
+
+The slice's timing views take their arcs with an ideal edge at each
+input. Each data input of a view therefore carries a ``max_transition``
+of 200 ps, which the top's slew repair meets. The clock inputs are held
+by the clock-path slew limit of the top's constraints.
 
 8.4 Credit loop of the spine
 ----------------------------

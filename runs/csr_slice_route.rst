@@ -275,3 +275,38 @@ clock gates (``flow/csr_slice/cts.tcl``); clocking the degree counter's
 RAMs earlier is the remedy that this path points to, and has not been
 tried.
 
+
+8. Late branches of the slice's tree
+====================================
+
+The clock latency of every register and macro of the slice was read on
+the ``make signoff`` layout of commit a163c43: on its tree stage
+(``4_cts.odb``, placement parasitics with the platform's wire figures)
+and on its detailed route before the ECO (``5_2_route.odb``, extracted
+with the kit's rules), at SS, with a short script in a scratch folder.
+
+========================= ================ =================
+figure (ps, SS)           tree stage       detailed route
+========================= ================ =================
+earliest register         240.5            199.4
+median register           270.8            234.0
+99th percentile           289.9            256.7
+latest register           293.7            293.6
+degree-counter bank 0     302.3            254.5
+degree-counter bank 2     286.8            264.8
+========================= ================ =================
+
+Routing takes about 35 ps off most branches, since the platform's wire
+figures are pessimistic, but not off about a dozen registers behind three
+small clock-gate clones (``_41792__clone_5``, ``_41760__clone_8`` and
+``_41820__clone_15``, two to four registers each). The clones stand at
+x = 126.41 um, where legalization put them at the edge of a macro, and
+their registers lie on both sides of it, up to 22 um apart. The level-2
+buffer above them (``clk_level2_8``) takes 83 ps to its taps. These
+registers set the slice's latest arrival (293.6 ps) 37 ps above the
+99th percentile, so they set both the slice's share of the insertion
+delay (250 ps) and the skew over both levels. The clone split in
+``clock_gates`` bounds a group's span, but not what lies between its
+registers. Keeping small groups with their parent gate, or splitting
+along macro edges, is the next change to the slice's tree; it needs a
+rebuild of the slice and has not been made.
