@@ -89,21 +89,22 @@ check_placement -verbose
 # Routing
 # ======================================================================
 
-# Every signal wire is removed and the router starts again from the
+# Every data wire is removed and the router starts again from the
 # global routes, which the changed nets renew. With only the changed
 # nets' wires removed, the router stopped in pin access on a scan
 # enable that the repair had not touched (DRT-1231), as in the slice.
+# Clock nets keep their wires: routed again, the wide trunk wires left
+# six non-rectangular shapes on M4 at their pins.
 set changed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    incr changed_nets
-  }
+  set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  incr changed_nets $changed
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && ($changed || [$net getSigType] ne "CLOCK")} {
     odb::dbWire_destroy $wire
   }
 }
@@ -114,9 +115,32 @@ set arguments {}
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -verbose 1 {*}$arguments
+# The ECO is withdrawn, and the routed top goes on unchanged, where the
+# router stops or leaves a violation or an unrouted net. The stage then
+# writes no database, and make says so.
+set drc_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt
+file delete $drc_file
+if {[catch {detailed_route -output_drc $drc_file -verbose 1 {*}$arguments} message]} {
+  puts "ECO withdrawn: detailed routing stopped: $message"
+  exit 0
+}
+set violations 0
+if {[file exists $drc_file]} {
+  set handle [open $drc_file]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+if {$violations} {
+  puts "ECO withdrawn: $violations routing violations in $drc_file"
+  exit 0
+}
 if {![design_is_routed]} {
-  error "ECO: unrouted nets after detailed routing"
+  puts "ECO withdrawn: unrouted nets after detailed routing"
+  exit 0
 }
 
 # ======================================================================

@@ -143,7 +143,8 @@ do-route-top:
 
 # Hold is repaired to 3 ps at FF on the extraction, and no repair may
 # take a path under 5 ps of setup slack. The final stage reads
-# 5_route.odb, so the ECO's result takes its place.
+# 5_route.odb, so the ECO's result takes its place. An ECO that does not
+# route clean is withdrawn by eco_hold.tcl, and the routed top is used.
 TOP_ECO          := $(TOP)/csr_top.eco.odb
 TOP_ECO_HOOKS    := $(addprefix flow/csr_top/,eco_extract.tcl eco_hold.tcl) flow/lib/report.tcl
 TOP_ECO_MARGINS  := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=5
@@ -164,8 +165,13 @@ do-eco-top:
 	@$(call top_eco_step,eco_extract)
 	@sed -n '1,9p' $(TOP_REPORTS)/5_4_eco_input.rpt
 	@$(call top_eco_step,eco_hold)
-	@grep -E "^ECO:|^worst slack|^\[INFO (RSZ-00(32|38|40|51)|DRT-0199)\]" $(TOP_LOG)/5_4_eco_eco_hold.log | tail -8
-	cp $(TOP_RESULT)/5_4_eco.odb $(TOP_ECO)
+	@grep -E "^ECO|^worst slack|^\[INFO (RSZ-00(32|38|40|51)|DRT-0199)\]" $(TOP_LOG)/5_4_eco_eco_hold.log | tail -8
+	@if [ -f $(TOP_RESULT)/5_4_eco.odb ]; then \
+	  cp $(TOP_RESULT)/5_4_eco.odb $(TOP_ECO); \
+	else \
+	  echo "eco-top: the ECO was withdrawn (see above), the routed top goes on unchanged"; \
+	  cp $(TOP_ROUTED) $(TOP_ECO); \
+	fi
 	cp $(TOP_ECO) $(TOP_RESULT)/5_route.odb
 
 # ======================================================================
