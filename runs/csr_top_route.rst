@@ -254,3 +254,79 @@ which lies on the clock path of every failing path: its filter let a
 clock-network cell through. Its database was not written. A repair of
 these endpoints needs a delay cell or a buffer more, with a route of
 the changed nets.
+
+Hold ECO on the routed top
+==========================
+
+Since commit 95a1002 the top has a stage ``eco-top`` between the route
+and the final stage (``flow/csr_top/eco_extract.tcl`` and
+``eco_hold.tcl``). It extracts the routed top with the kit's rules,
+repairs hold to 3 ps at FF on that extraction, with the test pins free
+as in the flow and with no repair allowed to take a path under 5 ps of
+setup slack, legalizes only the new cells and routes again.
+
+A trial on the routed top of ``make signoff`` at commit a163c43 (a copy
+in a scratch folder, three threads) read -4.1 ps at FF on the
+extraction. The repair found 25 endpoints under 3 ps and inserted 25 hold
+buffers, which left +3.3 ps with their new nets estimated from global
+routes. Routing then went two ways:
+
+============================== =================================================
+route after the repair         result
+============================== =================================================
+changed nets only              stopped after 3 minutes in pin access:
+                               ``[ERROR DRT-1231] Pin u_write_port_1.own_head\[141\]/SE
+                               does not have access point``, a net the repair had
+                               not touched
+every net again                six M4 rect-only violations from the 18th to the
+                               52nd iteration, cleared in the 53rd; 1 h 14 min
+============================== =================================================
+
+The rect-only violations lie where the wide clock-trunk wires meet their
+pins. Since commit e5a7025 the ECO keeps the wires of every clock net
+that it does not change and routes the data nets again. If the router
+stops, or leaves a violation or an unrouted net, the ECO writes no
+database, and the stage passes the routed top on unchanged with a
+message in the log.
+
+In ``make signoff`` at commit e5a7025 the stage read -11.6 ps at FF on
+the routed top's extraction (``u_write_port_1.wdata[88]/SI`` from
+``scan_in[33]``, and ``u_write_port_1.stray_response/D``, -11.2 ps), found
+403 endpoints under 3 ps and inserted 251 hold buffers, which left
++2.3 ps on the estimate. Routed again, one violation stayed to the end:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: inst:u_slice_7 net:net20997
+           bbox = (535.2350, 98.9280) - (535.2480, 98.9460) on Layer M2
+   ECO withdrawn: 1 routing violations in .../5_4_eco_drc.rpt
+   eco-top: the ECO was withdrawn (see above), the routed top goes on unchanged
+
+So the hand-off top carries no ECO. A trial on a copy of that routed top
+and of the stage's extraction (six threads, a script kept outside the
+repository) removed the wires only of the changed nets and of every net
+of a cell within 4 um of a new cell, 6,827 nets in all, and kept the
+others. The router found every pin's access, reached 0 violations in
+its fifth iteration and finished in 23 minutes. That route is the one
+the stage should take; the trial's database was not timed or signed
+off, and the stage in the repository is still the one that ran.
+
+Lockup latch nets during placement
+==================================
+
+``make signoff`` at commit 95a1002 stopped in the top's placement:
+
+.. code-block:: text
+
+   Error: global_place.tcl, 78 scan_lockup: scan_in[4] of u_slice_0 is not driven by a lockup latch
+
+The slice's views now give each data input a 200 ps ``max_transition``,
+and the timing-driven global placement keeps the buffers of its repair
+(``keep resizer changes``; 1,905 slew violations found where the run at
+a163c43 found 1,823). It had put a buffer between a ring-chain lockup
+latch and its slice's ``scan_in[4]``, and stitching, the tree and the
+lockup clocks find each latch as the driver of that pin. Since commit
+78e0424 the eight nets are marked do-not-touch from the clock root's
+placement until the lockup clocks are set after the tree, and are free
+for repair from there on.

@@ -150,3 +150,71 @@ On the fourth layout its report showed the top's ``ring_clk`` tree
 reaching slice 0's ring buffer at 138.7 ps and slice 1's at 342.5 ps at
 FF, a difference that the top's hold buffers on the path cover only on
 the slices' views. Skew, insertion and flat timing stay open.
+
+Slew limit at the slice inputs, trunk ends and ring balance
+===========================================================
+
+Three changes followed from the reports of the layouts above (commit
+a06f9c7). Every data input of the slice's timing views carries a
+``max_transition`` of 200 ps, which the top's repair meets with 20% in
+hand (``flow/lib/liberty.tcl``), because the views take their arcs with
+an ideal edge at the pin. The last repeater of each ``clk`` trunk stands
+at the slice's pin, where it stopped up to 120 um short before. The
+``ring_clk`` balance takes in the slices' ``ring_clk`` pins. A session
+of the script with paths and arrivals added (run by hand on the clone's
+views) gave the causes and the effects at SS:
+
+=========================================== ================ ================
+figure (SS)                                 a163c43          e5a7025
+=========================================== ================ ================
+edge at a slice's first clock buffer        72.6 to 128.2 ps 30.4 to 32.2 ps
+arrival there, eight slices                 288.7 to 318.6   313.6 to 339.8
+``ring_clk`` at the slices' first buffer    231.2 to 457.5   417.9 to 490.7
+=========================================== ================ ================
+
+On the layouts of ``make signoff`` at commit e5a7025 (slice of a163c43
+with new views, top rebuilt; ``build/own/flat_timing`` of the clone,
+``--jobs 2``), the script gives, in the functional mode:
+
+============================ =========== =========== ===========
+figure                       SS          FF          TT
+============================ =========== =========== ===========
+skew, all registers (ps)     227.13      170.57      189.05
+skew, late latencies (ps)    164.14      129.87      138.99
+insertion, slice (ps)        608.09      427.83      494.03
+insertion, top (ps)          509.25      361.02      415.83
+setup, top to slice (ps)     +88.90      +458.96     +327.56
+setup, worst (ps)            -37.38      +163.23     +95.01
+hold, top to slice (ps)      +32.36      +8.49       +16.38
+hold, slice to top (ps)      +43.93      -8.62       +10.93
+hold, worst (ps)             +19.46      -8.62       +6.41
+============================ =========== =========== ===========
+
+The path into slice 3 now has +88.90 ps where it had -66.57 ps, and the
+ring words from slice 0 into slice 1 no longer miss hold (the worst
+top-to-slice hold is +8.49 ps at FF). The check still fails:
+
+- The worst setup path at SS runs from the input ``wr0_wready`` into
+  the enable of the clock gate ``_61336__clone_31``, inside the top. Its
+  external delay counts from the SDC's reference register, which in the
+  flat netlist is a slice register at 519.5 ps
+  (``u_slice_7/u_degree_counter.seq_read_data[53]``), later than the
+  top's own mean, so flat timing
+  reads this port path about 33 ps worse than the top's final report
+  (-4.1 ps). The same path type read -5.75 to -22.46 ps on earlier
+  layouts.
+- A drain output of slice 3 into ``own_second[218]`` of its drain stage
+  misses hold by 8.62 ps at FF, with no hold buffer on the path. The top's
+  registers are aimed at the latest slice pin plus the slice's earliest
+  register, and the latest pin rose by 11.5 ps in the tree's estimate
+  with the extra trunk stage, so they are clocked later.
+- The extra trunk stage took about 21 ps more to each slice's first
+  buffer, of which the sharper edge won back most inside the slice; the
+  insertion delay rose from 605.32 to 608.09 ps at SS. The trunk arrivals
+  still spread by 26 ps after routing, since they are balanced on the
+  tree stage's estimate.
+- The skew is unchanged (227.13 ps): the slice's late branches (run
+  record of the slice's routing, section 8) and the top's spread remain.
+
+In shift mode at TT the scan input of ``u_write_port_1.wdata[88]``
+misses hold by 0.14 ps from ``scan_in[33]``.

@@ -87,4 +87,14 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 46   flat timing, power ratios and   both     sign-off     -66.57    \-         -16.20    \-         \-    \-           ``flat_timing.rst``,
      static drop, ``make signoff``                                                                                      ``power_ratios.rst``,
                                                                                                                         ``ir_drop.rst``
+47   views with an input slew limit, top      global route +5.0      0          +9.6      0          \-    9,466        ``flat_timing.rst``
+     top trunks to the pin,
+     ``ring_clk`` balanced
+48   hold ECO trials on the routed   top      route        \-        \-         +3.3 and  \-         0, 1  \-           ``csr_top_route.rst``
+     top (a163c43 and e5a7025                                                   +2.3,                and 0
+     layouts)                                                                   estimated
+49   ``make signoff`` at e5a7025     top      sign-off     +2.7      0          -4.7      0          0     9,466        ``make_signoff.rst``
+50   flat timing, power ratios and   both     sign-off     -37.38    \-         -8.62     \-         \-    \-           ``flat_timing.rst``,
+     static drop, ``make signoff``                                                                                      ``power_ratios.rst``,
+     at e5a7025                                                                                                         ``ir_drop.rst``
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -100,6 +100,13 @@ more than the slice of the trials (1.233% and 1.482% against 1.019% and
 1.075%), so VSS misses 3% over both levels at slices 0 and 4 by 0.03
 points. The slice's sign-off reads 0.99% and 1.19% for the same slice.
 
+On the layouts of ``make signoff`` at commit e5a7025 (the same slice and
+grids, the top rebuilt), the script gives 2.840% on VDD (slice 6) and
+3.027% on VSS (slice 0; slice 4 3.022%) over both levels, the slice alone
+1.233% and 1.482% and the top 1.606% and 1.545%. The top's 1,375 added
+cells change the drop by less than 0.01 points, and VSS still misses 3%
+at slices 0 and 4.
+
 Grid trials on the third layout
 ===============================
 

@@ -7,10 +7,125 @@
 Run record: make signoff from a clean checkout
 ==============================================
 
-Two runs are recorded here, the later one first. Its layouts and
-figures, at commit a163c43, are the ones that the project hands off.
+Three runs are recorded here, the latest one first. Its layouts and
+figures, at commit e5a7025, are the ones that the project hands off.
 
-1. Run at commit a163c43
+1. Run at commit e5a7025
+========================
+
+The run took place in the clone of the run at a163c43 (section 2),
+whose ``build/`` folder still held that run's slice and top. The clone
+was brought to commit a06f9c7 and ``make signoff`` was started at 13:07
+UTC on 2026-12-26: every slice stage before the views was skipped as
+unchanged in content, the slice's views were written again with the new
+input slew limit, and the top was rebuilt from synthesis on them. The
+run was started again in the same clone three times, each time at a
+later commit:
+
+================= ======== ==================================================================
+commit            started  ended
+================= ======== ==================================================================
+a06f9c7           13:07    stopped by hand at 13:19 in the top's placement, to add the top's
+                           hold ECO stage
+95a1002           13:19    failed at 13:26 in the top's placement: a buffer between a lockup
+                           latch and its slice's ``scan_in[4]`` (run record of the top's
+                           routing)
+78e0424           13:27    stopped by hand at 14:47 in the ECO's extraction, after placement,
+                           tree, global route and detailed route, to change the ECO's route
+e5a7025           14:48    ended at 16:29: every top stage up to the route skipped as
+                           unchanged, then the ECO, the final stage, the views, the slice's
+                           sign-off beside them, the top's sign-off beside the own checks,
+                           and the drop over both levels
+================= ======== ==================================================================
+
+Commits after e5a7025 change records, documents and ``signoff/pending``
+only. The clone has no ``../shared/lock``, so the lock check was not
+applicable there. At eight threads the top's placement took 14 minutes,
+the tree 6, the global route 27, the detailed route 32, the ECO 34, the
+final stage 8 and the views 5; the top's sign-off took 53 minutes, of
+which DRC 47.5.
+
+The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
+
+1.1 Slice
+---------
+
+The slice is the layout of the run at a163c43; only its views were
+written again, with a 200 ps ``max_transition`` on each data input. Its
+whole run ended ``SIGNOFF OPEN``: 24 checks passed, and ``slack``
+(-8.2 ps at SS on 2 endpoints), ``ir`` (0.99% and 1.19%) and ``rtl``
+(247 registers under other names) are open on their pending rows.
+
+1.2 Top
+-------
+
+The table compares the top with the one of the run at a163c43.
+
+=================================== ================ ================
+figure                              a163c43          e5a7025
+=================================== ================ ================
+cells after synthesis               40,108           40,108
+placed cells (no taps, fill)        54,321           55,696
+cell area                           9,255.3 um2      9,466.0 um2
+global route overflow               0                0
+detailed route markers              0                0
+ECO                                 none             withdrawn
+setup at SS (sign-off)              +2.2 ps          +2.7 ps
+hold at FF (sign-off)               -2.4 ps, 5       -4.7 ps, 11
+                                    endpoints        endpoints
+drop, VDD / VSS (sign-off)          3.05% / 3.33%    3.05% / 3.33%
+power over the full-load window     438.81 mW        439.16 mW
+=================================== ================ ================
+
+The ECO stage read -11.6 ps of hold at FF on its extraction, inserted
+251 hold buffers and was withdrawn because its route kept one M2 spacing
+violation beside ``u_slice_7`` (run record of the top's routing). The
+whole run ended ``SIGNOFF FAIL``: 26 checks passed, ``record`` failed on
+the cell area (9,466 um2 against 9,255.3 recorded) and the excepted
+endpoints (4,740 against 4,738), and ``slack``, ``ir`` and ``levels`` are
+open. ``electrical`` now holds the slice pins to their 200 ps limit and
+passes. ``equiv``, ``rtl``, ``crossings``, DRC, LVS, routing, bench,
+coverage, mutants and gatesim pass. The recorded figures were renewed
+from this run afterwards (``signoff run signoff/csr_top.toml --only
+exceptions,power,slack,placement --record``).
+
+1.3 Own checks
+--------------
+
+======================= ============ ==============================================================
+check                   result       figure
+======================= ============ ==============================================================
+gated flops, SLVT       pass         slice 98.9% and 6.6%, top 97.7% and 3.4%
+flat timing             fail         skew 227.13 ps at SS, 170.57 ps at FF, 189.05 ps at TT
+                                     (limit 100); insertion 608.09 ps at SS (limit 600); setup
+                                     -37.38 ps at SS from ``wr0_wready`` into a clock gate's
+                                     enable of the top; hold -8.62 ps at FF from slice 3's drain
+                                     output into its drain stage; boundary setup into slice 3
+                                     +88.90 ps and ring hold from slice 0 into slice 1 met
+power ratios            pass         idle 7.5% (5.976 mW), two slices 32.6% (25.852 mW) of the
+                                     full-load 79.285 mW
+static drop, both       fail         2.840% on VDD (slice 6), 3.027% on VSS (slice 0) and 3.022%
+levels                               (slice 4) against 3%; the slice alone 1.233% and 1.482%,
+                                     the top 1.606% and 1.545%
+scan shift              pass         slice 5 of 5 chains, top 41 of 41 chains (57,035 flops)
+four-state reset        pass         no control output unknown
+======================= ============ ==============================================================
+
+1.4 Outcome
+-----------
+
+The two flat misses that this run was aimed at are gone: the spine's
+path into slice 3 and the ring words from slice 0 into slice 1. The top
+holds every slice pin's edge under 200 ps at sign-off. Three figures are
+worse than in the run at a163c43: the top's hold on scan inputs (-4.7
+against -2.4 ps), since the ECO that should have mended it was withdrawn;
+flat hold from slice 3's drain outputs (-8.62 ps), since the top's
+registers now sit later; and the insertion delay (608.09 against
+605.32 ps), from the trunks' added stage. The layouts of this run are the
+hand-off. ``runs/csr_top_final.png`` is drawn from it (``make
+picture-final-top`` in the clone).
+
+2. Run at commit a163c43
 ========================
 
 A fresh clone of commit 32387e0 was made on 2026-12-26 with an empty
@@ -31,7 +146,7 @@ none of them an input of a build stage. The clone has no
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-1.1 Slice
+2.1 Slice
 ---------
 
 The slice's whole run ended ``SIGNOFF OPEN``: 23 checks passed, and
@@ -57,7 +172,7 @@ were recorded from this slice afterwards (``signoff run
 signoff/csr_slice.toml --only exceptions,power,slack,placement
 --record``).
 
-1.2 Top
+2.2 Top
 -------
 
 The top was built on the new grid (M8 and M9 mesh 2.0 um, M7 straps at
@@ -88,7 +203,7 @@ mutants (90.0% and 100%) and gatesim pass. The top has 40,108 cells
 after synthesis, 54,321 placed cells and 9,255.3 um2 of cell area. Its
 pending rows and recorded figures were brought to this layout afterwards.
 
-1.3 Own checks
+2.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -124,18 +239,19 @@ The slice's own tree reaches its latest register 293.1 ps after its
 250 ps share of the insertion budget; that miss is listed as
 ``slice_insertion``.
 
-1.4 Outcome
+2.4 Outcome
 -----------
 
-The slice and the top of this run are the hand-off layouts: ``make``
-rebuilds them from committed files, and they replace the slice of
-2026-12-25 and the top's fourth layout. ``runs/csr_slice_final.png``
+The slice and the top of this run were the hand-off layouts until the
+run at e5a7025, which keeps this slice: ``make`` rebuilds them from
+committed files, and they replaced the slice of 2026-12-25 and the top's
+fourth layout. ``runs/csr_slice_final.png``
 and ``runs/csr_top_final.png`` are drawn from them (``make
 picture-final-slice`` and ``make picture-final-top`` in the clone). Against the fourth layout the top
 gained the slew and clock slew limits and 1 point of drop at each rail,
 and lost 44 ps of flat setup and 8 ps of insertion delay.
 
-2. Earlier run at commit b153cc3
+3. Earlier run at commit b153cc3
 ================================
 
 ``make signoff`` was started in a fresh clone of commit b153cc3, with an

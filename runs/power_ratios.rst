@@ -103,3 +103,19 @@ two_slice    4737.5 to 5248.5      25.802           85.407       0.327   0.40
 ============ ===================== ================ ============ ======= =======
 
 Both ratios are met, as on the fourth layout.
+
+On the layouts of ``make signoff`` at commit e5a7025 (the slice of
+a163c43, the top rebuilt with 1,375 more cells; ``build/own/power_ratios``
+of that clone, ``--jobs 4``):
+
+============ ===================== ================ ============ ======= =======
+run          window (ns)           cells (mW)       macros (mW)  ratio   limit
+============ ===================== ================ ============ ======= =======
+workload     15047.5 to 15558.5    79.285           310.699      1.000   \-
+idle         1159.9 to 4159.8      5.976            10.312       0.075   0.15
+two_slice    4737.5 to 5248.5      25.852           85.407       0.326   0.40
+============ ===================== ================ ============ ======= =======
+
+Both ratios are met. The idle figure is 0.021 mW below that of the run
+at a163c43, so the 163 balance buffers that ``ring_clk`` now carries do
+not raise it measurably.

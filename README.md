@@ -9,16 +9,18 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 (`csr_top`), in ASAP7 at 1.0 GHz.
 
 **The design is not signed off.** Both levels are at GDS, built by
-`make signoff` from a clean clone of commit a163c43 (run record
-`runs/make_signoff.rst`); later commits change records, documents and
-the sign-off configuration only. The slice's whole `signoff run` ends `SIGNOFF OPEN`: 23 checks
+`make signoff` at commit e5a7025 (run record `runs/make_signoff.rst`),
+the slice in the same clone at commit a163c43 with inputs of the same
+content; later commits change records, documents and `signoff/pending`
+only. The slice's whole `signoff run` ends `SIGNOFF OPEN`: 24 checks
 pass, and it misses setup by 8.2 ps on two endpoints, static drop over
 its share and the RTL match of the renumber unit's renamed registers.
-The top meets setup, slew, clock slew, DRC, LVS, `equiv`, `rtl` and the
-power ratios; it misses hold on five scan inputs by up to 2.4 ps, its
-static drop share and the slice cell's open items. Over both levels,
-skew, insertion delay, flat setup and hold, and the drop on VSS miss.
-All are listed in `signoff/pending` and below. The RTL is frozen at
+The top meets setup, slew (with a 200 ps limit at every slice input),
+clock slew, DRC, LVS, `equiv`, `rtl` and the power ratios; it misses
+hold on eleven scan inputs by up to 4.7 ps, its static drop share and
+the slice cell's open items. Over both levels, skew, insertion delay,
+flat setup and hold, and the drop on VSS miss. All are listed in
+`signoff/pending` and below. The RTL is frozen at
 commit 7bc3732; three top-level changes since then are listed under RTL
 freeze.
 
@@ -28,8 +30,9 @@ freeze.
 
 The table compares each target of the specification with the latest
 measured figure and names the run that gave it. Layout figures come from
-the run of `make signoff` at commit a163c43 (2026-12-26), which rebuilt
-both levels from a clean clone; the RTL figures from the same run's
+the run of `make signoff` at commit e5a7025 (2026-12-26), which rebuilt
+the top and renewed the slice's views in the clone where the slice had
+been built at commit a163c43; the RTL figures from the same run's
 sign-off. The run records are in `runs/`.
 
 | target | limit | measured | run |
@@ -42,20 +45,20 @@ sign-off. The run records are in `runs/`.
 | gate-level runs | pass from random and all-ones starts | 14 of 14 at each level | whole `signoff run`, each level |
 | top size | plan 17,000 cells, ceiling 34,000 x 1.5 | 40,108 cells after synthesis | whole `signoff run`, top |
 | flops behind a clock gate | at least 95% each level | slice 98.9%, top 97.7% | `scripts/check_cells.py` on the final netlists |
-| SLVT share | at most 28% each level | slice 6.6%, top 3.5% | `scripts/check_cells.py` on the final netlists |
+| SLVT share | at most 28% each level | slice 6.6%, top 3.4% | `scripts/check_cells.py` on the final netlists |
 | slice setup | no negative slack | -8.2 ps at SS (2 endpoints) | whole `signoff run`, slice |
 | slice hold | no negative slack | +0.8 ps at FF | whole `signoff run`, slice |
-| top setup | no negative slack | +2.2 ps at SS | whole `signoff run`, top |
-| top hold | no negative slack | -2.4 ps at FF (5 scan inputs) | whole `signoff run`, top |
-| top slew and clock slew | 0.32 ns, 60 ps | met | whole `signoff run`, top |
+| top setup | no negative slack | +2.7 ps at SS | whole `signoff run`, top |
+| top hold | no negative slack | -4.7 ps at FF (11 scan inputs) | whole `signoff run`, top |
+| top slew and clock slew | 0.32 ns (slice inputs 0.2 ns), 60 ps | met | whole `signoff run`, top |
 | top global route | no overflow | 0 overflow | `make groute-top` in `make signoff` |
-| clock skew, both levels | at most 100 ps | 226.63 ps SS, 162.35 ps FF, 182.90 ps TT | `scripts/flat_timing.py` |
-| insertion to slice flops | at most 600 ps | 605.32 ps SS, 411.44 ps FF, 480.52 ps TT | `scripts/flat_timing.py` |
-| flat setup and hold across levels | no negative slack | setup -66.57 ps SS (spine into slice 3), hold -16.20 ps FF (slice 0 to slice 1, ring) | `scripts/flat_timing.py` |
+| clock skew, both levels | at most 100 ps | 227.13 ps SS, 170.57 ps FF, 189.05 ps TT | `scripts/flat_timing.py` |
+| insertion to slice flops | at most 600 ps | 608.09 ps SS, 427.83 ps FF, 494.03 ps TT | `scripts/flat_timing.py` |
+| flat setup and hold | no negative slack | setup -37.38 ps SS (input `wr0_wready` into a top clock gate's enable), hold -8.62 ps FF (slice 3's drain output into the top); across the boundary, setup +88.90 ps SS and hold into the slices +8.49 ps FF | `scripts/flat_timing.py` |
 | DRC and LVS | clean | clean at both levels | whole `signoff run`, each level |
 | static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.99% VDD, 1.19% VSS; top 3.05% VDD, 3.33% VSS | whole `signoff run`, each level |
-| static IR drop over both levels | 3% at 1.25 x full load | 2.837% VDD, 3.029% VSS | `scripts/ir_drop.tcl` |
-| idle / two-slice power | 15% / 40% of full load | 7.6% / 32.7% (6.00 and 25.80 mW against 78.95 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
+| static IR drop over both levels | 3% at 1.25 x full load | 2.840% VDD, 3.027% VSS | `scripts/ir_drop.tcl` |
+| idle / two-slice power | 15% / 40% of full load | 7.5% / 32.6% (5.98 and 25.85 mW against 79.29 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
 | control outputs known after reset | no unknown | none unknown | `scripts/fourstate.sh` (Icarus) |
 | scan shift | every chain | slice 5 of 5, top 41 of 41 (57,035 flops) | `scripts/scan_shift.py` on the final netlists |
 
@@ -65,49 +68,50 @@ Closed in `doc/design_review.rst` are the findings that the RTL runs
 cover, the reset cases on the final netlists of both levels (R3 to R5,
 S1) and the top's routing congestion (R9). Open are the skew over both
 levels (R10), the insertion delay (R11), which the fourth layout met at
-597.21 ps and this one misses by 5.3 ps, and the static drop (R12). The
+597.21 ps and this one misses by 8.1 ps, and the static drop (R12). The
 misses are listed with their figures and causes in `signoff/pending`.
 The main ones are:
 
 - Skew over both levels misses by about 127 ps at SS. The slice's own
-  tree spans 124 ps after routing; a balance of its branches at the
-  tree stage did not survive global routing (run record of the slice
-  layouts tried).
-- Flat setup misses by 66.57 ps at slice 3's input: the spine's buffer
-  drives 50.9 fF through the top's wire into the slice, whose first cell,
-  a hold buffer, then sees 762 ps of slew. The top's run on the slice's
-  Liberty view does not see it. Flat hold misses by 16.20 ps on the ring
-  from slice 0 to slice 1, whose `ring_clk` pin the top's tree reaches
-  about 200 ps later.
+  tree spans 124 ps after routing, and its latest dozen registers sit
+  behind three small clock-gate clones at a macro edge, 37 ps above the
+  99th percentile (run record of the slice's routing, section 8).
+- Flat timing no longer misses across the boundary into the slices:
+  every data input of the slice's views carries a 200 ps limit, which
+  the top meets, and the `ring_clk` balance takes in the slices' pins.
+  It misses setup by 37.38 ps at SS on an input port of the top into a
+  clock gate's enable, whose budget counts from a slice register in the
+  flat netlist, and hold by 8.62 ps at FF from slice 3's drain outputs
+  into the top, whose registers now sit later.
 - The slice misses setup by 8.2 ps from a degree-counter RAM through 16
   SLVT gates; the RAM's clock arrives 33 ps after the capturing
-  register's. Its swap pass now times swaps on the extracted parasitics
-  (commit a39e362), which took the rebuild from -14.0 to -8.2 ps.
-- Static drop: the top's grid now has the widest M8/M9 mesh (2.0 um) and
-  M7 straps at 5.4 um, which took the top's share from 4.03% and 4.26%
-  to 3.05% and 3.33%, and the drop over both levels to 2.837% on VDD
-  and 3.029% on VSS against 3%. The slice misses its own share (0.99%
-  and 1.19% against 0.5%) at row ends beside the macros; denser M5
-  straps over the whole slice cost 60 to 120 ps of setup after routing.
-- The top's hold on five scan inputs (-2.4 ps) needs a repair on the
-  routed top; a hold margin of 20 ps at the tree took 6,328 buffers and
-  still missed (run record of the top's routing).
+  register's.
+- Static drop: the top's share is 3.05% and 3.33% against 1.9%, the
+  drop over both levels 2.840% on VDD and 3.027% on VSS against 3%. The
+  slice misses its own share (0.99% and 1.19% against 0.5%) at row ends
+  beside the macros; denser M5 straps over the whole slice cost 60 to
+  120 ps of setup after routing.
+- The top's hold on eleven scan inputs (-4.7 ps). The top's hold ECO on
+  the extraction (`make eco-top`) was withdrawn in this run, because its
+  route kept one spacing violation; a route of only the changed nets and
+  their neighbours came out clean in a trial (run record of the top's
+  routing).
 - `equiv` and `rtl` pass at the top. The slice's `rtl` miss is the
   register naming of widened arrays; unwidened arrays met timing at
   global route in trial layouts but not after routing with denser straps.
 - The top is 2.4 times its planned size, mostly in the drain chains.
 
-`make signoff` ran from a clean clone at commit a163c43 (run record
-`runs/make_signoff.rst`) in 3 h 44 min in all: the slice's build 1 h
-21 min, then the rest 2 h 22 min. It failed on flat timing, the drop
-over both levels and the top's sign-off, which failed only on two
-pending rows for misses that this layout no longer has and on one
-recorded figure; the rows and figures were renewed from it afterwards.
-The slice's sign-off ended `SIGNOFF OPEN`. An earlier run from a clean
-checkout (commit b153cc3) did not reproduce the slice then in hand-off;
-the layouts of this run replace both that slice and the top's fourth
-layout. `make ci` passed on commit 0619a53 in a clean clone with an
-empty HOME (12 min 7 s).
+`make signoff` ran at commit e5a7025 (run record `runs/make_signoff.rst`)
+in the clone where the slice had been built at commit a163c43. Its
+last start took 1 h 41 min: the top's ECO, final stage and views, the
+slice's sign-off beside them, the top's sign-off beside the own checks,
+and the drop over both levels; the top's earlier stages ran in the same
+clone at commit 78e0424 (1 h 20 min). It failed on flat timing, the drop
+over both levels and the top's sign-off, which failed only on one
+recorded figure besides its pending rows; the figures were renewed from
+it afterwards. The slice's sign-off ended `SIGNOFF OPEN`.
+`make ci` passed on commit aa0bbbe in a clean clone with an empty HOME
+(13 min 14 s).
 
 ## RTL freeze
 
@@ -170,4 +174,4 @@ build, and the own checks beside the top's run; the drop over both
 levels comes last, since it reads both runs' power. It runs all of them
 and fails at the end if any failed. The stage targets
 are `synth-`, `floorplan-`, `place-`, `cts-`, `groute-`, `route-`,
-`final-` and `views-` with `slice` or `top`, and `eco-slice`.
+`final-` and `views-` with `slice` or `top`, and `eco-slice` and `eco-top`.
