@@ -110,8 +110,8 @@ clone at commit 78e0424 (1 h 20 min). It failed on flat timing, the drop
 over both levels and the top's sign-off, which failed only on one
 recorded figure besides its pending rows; the figures were renewed from
 it afterwards. The slice's sign-off ended `SIGNOFF OPEN`.
-`make ci` passed on commit aa0bbbe in a clean clone with an empty HOME
-(13 min 14 s).
+`make ci` passed on commit a741b43 in a clean clone with an empty HOME
+(12 min 44 s).
 
 ## RTL freeze
 
