@@ -308,9 +308,21 @@ and of the stage's extraction (six threads, a script kept outside the
 repository) removed the wires only of the changed nets and of every net
 of a cell within 4 um of a new cell, 6,827 nets in all, and kept the
 others. The router found every pin's access, reached 0 violations in
-its fifth iteration and finished in 23 minutes. That route is the one
-the stage should take; the trial's database was not timed or signed
-off, and the stage in the repository is still the one that ran.
+its fifth iteration and finished in 23 minutes. Extracted again by
+``eco_extract.tcl`` (before metal fill, which the final stage adds), the
+trial's database reads:
+
+========== ================ ================
+corner     before the ECO   after the trial
+========== ================ ================
+setup, SS  +16.8 ps         +7.2 ps
+hold, FF   -11.6 ps         -1.9 ps
+cells      55,696           55,947
+========== ================ ================
+
+So the route serves, but a 3 ps margin on the new nets' global-route
+estimate does not cover what routing adds. The stage in the repository
+is still the one that ran; the trial's database was not signed off.
 
 Lockup latch nets during placement
 ==================================
