@@ -57,6 +57,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_NAME).spef
 }
 report_worst_slack -min -digits 1
+
+# The slice's views give each output its latest path, since
+# write_timing_model writes the max arrival. At FF that is up to 21 ps
+# later than the earliest path of flat timing (slice 3's dr_data[218]:
+# 203.8 ps from the view, 182.3 ps flat). For this repair only, the
+# slices' arcs are derated early to 0.88, which brings that path to the
+# flat figure.
+set_timing_derate -early $::env(ECO_SLICE_EARLY_DERATE) -cell_delay [get_cells u_slice_*]
+report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 report_worst_slack -min -digits 1
 
@@ -89,13 +98,51 @@ check_placement -verbose
 # Routing
 # ======================================================================
 
-# Every data wire is removed and the router starts again from the
-# global routes, which the changed nets renew. With only the changed
-# nets' wires removed, the router stopped in pin access on a scan
-# enable that the repair had not touched (DRT-1231), as in the slice.
-# Clock nets keep their wires: routed again, the wide trunk wires left
-# six non-rectangular shapes on M4 at their pins.
+# The changed nets, and every net of a cell within 4 um of a new or
+# resized cell, lose their wires and are routed again from the global
+# routes. With only the changed nets rerouted, the router stopped in pin
+# access on a net that the repair had not touched (DRT-1231). With every
+# data wire removed, it left one M2 spacing violation beside a slice.
+# Clock nets keep their wires unless their pins changed, so that the
+# tree's latencies stay as extracted.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {4 * $dbu}]
+set bucket_size [expr {10 * $dbu}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match FILL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $inst
+}
+
+set near_nets [dict create]
+foreach cell $changed_cells {
+  lassign [$cell getLocation] cell_x cell_y
+  for {set bucket_x [expr {($cell_x - $reach) / $bucket_size}]} {$bucket_x <= ($cell_x + $reach) / $bucket_size} {incr bucket_x} {
+    for {set bucket_y [expr {($cell_y - $reach) / $bucket_size}]} {$bucket_y <= ($cell_y + $reach) / $bucket_size} {incr bucket_y} {
+      if {![dict exists $buckets $bucket_x,$bucket_y]} {
+        continue
+      }
+      foreach inst [dict get $buckets $bucket_x,$bucket_y] {
+        lassign [$inst getLocation] x y
+        if {abs($x - $cell_x) > $reach || abs($y - $cell_y) > $reach} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set near_nets [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+
 set changed_nets 0
+set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -104,11 +151,12 @@ foreach net [$block getNets] {
   set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
   incr changed_nets $changed
   set wire [$net getWire]
-  if {$wire ne "NULL" && ($changed || [$net getSigType] ne "CLOCK")} {
+  if {$wire ne "NULL" && ($changed || [dict exists $near_nets $name])} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "ECO: [llength $changed_cells] new or resized cells, $changed_nets new or changed nets"
+puts "ECO: [llength $changed_cells] new or resized cells, $changed_nets new or changed nets, $rerouted nets routed again"
 
 global_route -end_incremental
 set arguments {}

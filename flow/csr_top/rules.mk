@@ -141,13 +141,15 @@ do-route-top:
 # Hold ECO on the extracted routed top
 # ======================================================================
 
-# Hold is repaired to 3 ps at FF on the extraction, and no repair may
-# take a path under 5 ps of setup slack. The final stage reads
+# Hold is repaired to 8 ps at FF on the extraction, with the slices'
+# arcs derated early to 0.88, and no repair may take a path under 5 ps
+# of setup slack. The route of the new cells took up to 5 ps of hold
+# from the repair's estimate. The final stage reads
 # 5_route.odb, so the ECO's result takes its place. An ECO that does not
 # route clean is withdrawn by eco_hold.tcl, and the routed top is used.
 TOP_ECO          := $(TOP)/csr_top.eco.odb
 TOP_ECO_HOOKS    := $(addprefix flow/csr_top/,eco_extract.tcl eco_hold.tcl) flow/lib/report.tcl
-TOP_ECO_MARGINS  := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=5
+TOP_ECO_MARGINS  := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLICE_EARLY_DERATE=0.88
 TOP_ECO_INPUTS    = $(TOP)/stamps/route $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_SDC)
 
 # $(call top_eco_step,SCRIPT)
