@@ -103,8 +103,9 @@ check_placement -verbose
 # routes. With only the changed nets rerouted, the router stopped in pin
 # access on a net that the repair had not touched (DRT-1231). With every
 # data wire removed, it left one M2 spacing violation beside a slice.
-# Clock nets keep their wires unless their pins changed, so that the
-# tree's latencies stay as extracted.
+# Nearby clock nets are routed again too: with their wires kept, the
+# router lost the access point of a scan input beside a hold buffer
+# (DRT-1231 on u_write_port_1.own_head[80]/SI).
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {4 * $dbu}]
 set bucket_size [expr {10 * $dbu}]
@@ -132,7 +133,7 @@ foreach cell $changed_cells {
         }
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set near_nets [$net getName] 1
           }
         }
