@@ -103,11 +103,12 @@ check_placement -verbose
 # routes. With only the changed nets rerouted, the router stopped in pin
 # access on a net that the repair had not touched (DRT-1231). With every
 # data wire removed, it left one M2 spacing violation beside a slice.
-# Nearby clock nets are routed again too: with their wires kept, the
-# router lost the access point of a scan input beside a hold buffer
-# (DRT-1231 on u_write_port_1.own_head[80]/SI).
+# Nearby clock nets are routed again too. Nets of more than 8 pins are
+# routed again only if their pins changed: a scan enable that reached
+# into the area from afar left pins far outside it without access.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {4 * $dbu}]
+set near_fanout 8
 set bucket_size [expr {10 * $dbu}]
 set buckets [dict create]
 foreach inst [$block getInsts] {
@@ -133,7 +134,7 @@ foreach cell $changed_cells {
         }
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] <= $near_fanout} {
             dict set near_nets [$net getName] 1
           }
         }
@@ -164,14 +165,42 @@ set arguments {}
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# The ECO is withdrawn, and the routed top goes on unchanged, where the
-# router stops or leaves a violation or an unrouted net. The stage then
-# writes no database, and make says so.
+# The router can stop on a pin that has lost its access point
+# (DRT-1231), here on pins whose own nets kept their wires while a
+# neighbouring net was routed again. Every net of such a pin's cell then
+# loses its wires, and the route starts again, at most twice.
 set drc_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt
-file delete $drc_file
-if {[catch {detailed_route -output_drc $drc_file -verbose 1 {*}$arguments} message]} {
-  puts "ECO withdrawn: detailed routing stopped: $message"
-  exit 0
+set attempt 1
+while {1} {
+  file delete $drc_file
+  set route_log ""
+  if {![catch {tee -variable route_log {detailed_route -output_drc $drc_file -verbose 1 {*}$arguments}} message]} {
+    break
+  }
+  set cells {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    set cell [$block findInst [string range $pin 0 [string last / $pin]-1]]
+    if {$cell ne "NULL" && $cell ni $cells} {
+      lappend cells $cell
+    }
+  }
+  if {$attempt == 3 || ![llength $cells]} {
+    # The ECO is withdrawn, and the routed top goes on unchanged, where
+    # the router stops or leaves a violation or an unrouted net. The
+    # stage then writes no database, and make says so.
+    puts "ECO withdrawn: detailed routing stopped: $message"
+    exit 0
+  }
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  incr attempt
+  puts "ECO: route attempt $attempt, the nets of [llength $cells] cells without pin access routed again: [lmap cell $cells {$cell getName}]"
 }
 set violations 0
 if {[file exists $drc_file]} {
