@@ -413,6 +413,15 @@ input. Each data input of a view therefore carries a ``max_transition``
 of 200 ps, which the top's slew repair meets. The clock inputs are held
 by the clock-path slew limit of the top's constraints.
 
+Each output arc of a view is the latest path to that output, because
+``write_timing_model`` writes the maximum arrival. At FF this is up to
+21 ps later than the earliest path that flat timing finds, so the fast
+view alone overstates the hold slack of paths from a slice into the top
+(slice 3's ``dr_data[218]``: 203.8 ps from the view, 182.3 ps flat).
+The top's hold ECO therefore derates the slices' arcs early to 0.88, and
+the flat timing script over both levels judges these paths. A user of
+the views must allow the same margin at the slice outputs.
+
 8.4 Credit loop of the spine
 ----------------------------
 
