@@ -174,7 +174,8 @@ set attempt 1
 while {1} {
   file delete $drc_file
   set route_log ""
-  if {![catch {tee -variable route_log {detailed_route -output_drc $drc_file -verbose 1 {*}$arguments}} message]} {
+  set command [list detailed_route -output_drc $drc_file -verbose 1 {*}$arguments]
+  if {![catch {tee -variable route_log $command} message]} {
     break
   }
   set cells {}
