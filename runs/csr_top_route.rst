@@ -324,6 +324,76 @@ So the route serves, but a 3 ps margin on the new nets' global-route
 estimate does not cover what routing adds. The stage in the repository
 is still the one that ran; the trial's database was not signed off.
 
+Hold ECO with a wider margin
+============================
+
+Flat timing showed that the slice's views overstate the hold slack of
+the paths from a slice into the top by up to 21 ps at FF (run record of
+flat timing). Since commit fab7a96 the stage therefore repairs hold to
+8 ps with the slices' arcs derated early to 0.88, and routes only the
+changed nets and the nets of every cell within 4 um of a new cell, as in
+the trial above. On the routed top of ``make signoff`` at e5a7025 the
+repair found 1,130 endpoints under the margin and added or resized 850
+cells, which left +3.3 ps on the estimate; a few endpoints stopped short
+of the margin at the setup limit (RSZ-0064). Four starts of ``make
+signoff`` ran the stage, each on the same repair:
+
+========= ========================================= ==========================================
+commit    route                                     result
+========= ========================================= ==========================================
+fab7a96   18,191 nets, clock wires kept             stopped in the second iteration:
+                                                    ``u_write_port_1.own_head\[80\]/SI does not
+                                                    have access point`` (DRT-1231)
+feb7361   18,897 nets, nearby clock nets too        stopped in the second iteration on the same
+                                                    pin and on ``u_ingress.queue_data_entry\[5\]
+                                                    \[39\]/SE``
+16e3aaf   nets of more than 8 pins only where       the route command was passed to ``tee`` as
+          changed, and a new attempt after a pin    a braced script and failed before routing
+          without access
+f8afe0c   as 16e3aaf, 17,375 nets                   attempt 1 stopped on
+                                                    ``u_ingress.queue_data_entry\[3\]\[142\]/D``,
+                                                    attempt 2 on ``own_head\[80\]/SI`` again,
+                                                    and attempt 3 kept 457 violations from the
+                                                    fifth iteration to the 64th
+========= ========================================= ==========================================
+
+A probe of the database before routing found no new cell within 1.5 um
+of ``own_head[80]``. Of its nets only the 42-pin scan enable had lost its
+wires, because one of its other sinks stood near a hold buffer; its
+scan input net kept its wire. The pins that lose their access are
+therefore not beside the repair, but on kept nets that the router rips
+up once new wires pass them. The 457 violations of the last attempt
+were 114 shorts, 159 end-of-line keep-outs, 78 metal spacings, 62 cut
+spacings, 34 end-of-line spacings, 6 rect-only shapes and 4 rechecks;
+the count stood still for 60 iterations. In each start the ECO was
+withdrawn and the routed top went on unchanged, so the hand-off top
+still carries no ECO.
+
+A trial on a copy of the same repair (six threads, a script kept
+outside the repository) then removed every wire, clock nets included,
+and routed the whole top again from its global routes. The router
+reached 0 violations in its seventh iteration, after 30 minutes
+(21,726, 3,263, 1,980, 85, 5, 1, 1, 0). Extracted again by
+``eco_extract.tcl`` and timed in OpenROAD with sign-off's libraries and
+the functional SDC, the trial reads:
+
+========================= ================ ================
+figure                    before the ECO   after the trial
+========================= ================ ================
+hold at FF                -11.6 ps         +2.9 ps
+setup at SS, stage report +16.8 ps         -7.9 ps
+setup at SS, with OCV     \-               -22.24 ps
+cells                     55,696           56,546
+========================= ================ ================
+
+The setup misses are all edge inputs into the ingress registers (worst
+``edge_tkeep[28]`` to ``u_ingress.keep_error_lanes[3]/D``, then
+``edge_tkeep[51]`` and ``edge_tkeep[11]`` into ``beat_lanes``), whose
+input delay counts from the mean clock arrival and whose capturing
+registers sit on clock nets that were routed again. So a full route
+mends hold but leaves the edge inputs up to 22.24 ps short of setup,
+and the stage in the repository stays as it ran.
+
 Lockup latch nets during placement
 ==================================
 

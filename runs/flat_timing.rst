@@ -218,3 +218,53 @@ top-to-slice hold is +8.49 ps at FF). The check still fails:
 
 In shift mode at TT the scan input of ``u_write_port_1.wdata[88]``
 misses hold by 0.14 ps from ``scan_in[33]``.
+
+Hold from the slices and arrival by level
+=========================================
+
+The layouts of ``make signoff`` at e5a7025 were probed with a copy of
+the script's reading and linking steps that adds path reports (kept
+outside the repository), and the top's sign-off path was reported in
+OpenROAD with sign-off's libraries, database and parasitics.
+
+The drain output ``dr_data[218]`` of slice 3 reaches the top's drain
+stage at FF as follows.
+
+=============================== =============== ===============
+item                            top alone       flat
+=============================== =============== ===============
+clock at ``u_slice_3/clk``      175.5 ps        173.5 ps
+slice clock pin to the output   203.8 ps        184.9 ps
+arrival at the capturing D pin  379.6 ps        358.4 ps
+hold slack                      +12.49 ps       -8.62 ps
+=============================== =============== ===============
+
+The view's arc is 213.5 ps before the 5% early derate. It equals the
+latest arrival at the output, 212.5 ps, that the slice alone gives
+without any derate, while the earliest arrival is 201.6 ps: the model
+writer takes the late path, and the early derate of the top cannot
+bring it down to the flat figure. Flat timing finds 121 endpoints under
+3 ps of hold at FF, 112 of them from a slice into the top, nearly all on
+slice 3's drain outputs. With the slices' arcs derated early to 0.86,
+the top alone reads 257 endpoints below zero and -14.74 ps on this path,
+so 0.88 matches the flat figure. The top's hold ECO uses 0.88 since
+commit fab7a96.
+
+The late clock latency of every register on ``clk`` at SS, in ps:
+
+=========== ======== ======= ======= ======= ======= =======
+group       count    min     1st %   median  99th %  max
+=========== ======== ======= ======= ======= ======= =======
+top         13,597   443.9   457.9   479.8   503.9   509.2
+slice 0     5,329    512.8   519.7   543.9   570.9   608.1
+slice 3     5,329    486.4   493.3   517.5   544.5   581.7
+all slices  42,632   486.4   498.3   531.9   565.6   608.1
+=========== ======== ======= ======= ======= ======= =======
+
+The top's registers run about 52 ps ahead of the slices' median, the
+slices' trunks differ by 26 ps (slice 3 earliest, slice 0 latest), and
+the slice's late branches add 37 ps above its 99th percentile. The spread
+of late latencies (164 ps) runs from the top's earliest register to
+slice 0's latest, and each of the three takes part. The insertion miss
+(608.09 ps) lies on slice 0 alone: with its trunk as short as slice 3's,
+the latest register would be at about 582 ps.

@@ -97,4 +97,13 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 50   flat timing, power ratios and   both     sign-off     -37.38    \-         -8.62     \-         \-    \-           ``flat_timing.rst``,
      static drop, ``make signoff``                                                                                      ``power_ratios.rst``,
      at e5a7025                                                                                                         ``ir_drop.rst``
+51   hold from the slices and clock  both     sign-off     \-        \-         -8.62     \-         \-    \-           ``flat_timing.rst``
+     arrival by level (probe)
+52   hold ECO, 8 ps margin, slice    top      route        \-        \-         +3.3,     \-         457   9,553        ``csr_top_route.rst``
+     arcs derated (withdrawn)                                                   estimated
+53   whole top routed again after    top      route        -22.24    not kept   +2.9      \-         0     9,553        ``csr_top_route.rst``
+     the ECO's repair (trial)
+54   ``make signoff`` at f8afe0c     top      sign-off     +2.7      0          -4.7      0          0     9,466        ``make_signoff.rst``
+     (ECO withdrawn, layouts of
+     e5a7025)
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -7,13 +7,52 @@
 Run record: make signoff from a clean checkout
 ==============================================
 
-Three runs are recorded here, the latest one first. Its layouts and
-figures, at commit e5a7025, are the ones that the project hands off.
+Four runs are recorded here, the latest one first. Its layouts are
+those of the run at commit e5a7025, whose figures it repeats, and they
+are the ones that the project hands off.
 
-1. Run at commit e5a7025
+1. Run at commit f8afe0c
 ========================
 
-The run took place in the clone of the run at a163c43 (section 2),
+The clone of the run at e5a7025 (section 2) was brought to commit
+fab7a96, which widened the top's hold ECO (run record of the top's
+routing, hold ECO with a wider margin), and ``make signoff`` was started
+at 17:43 UTC on 2026-12-26. Every stage before the ECO was skipped as
+unchanged in content. The ECO was withdrawn, and the run was started
+again in the same clone at three later commits:
+
+================= ======== ==================================================================
+commit            started  ended
+================= ======== ==================================================================
+fab7a96           17:43    stopped by hand at 18:22 in the own checks, after the ECO's route
+                           had stopped on a pin without access (DRT-1231) and the ECO was
+                           withdrawn
+feb7361           18:24    stopped by hand at 18:49 in the final stage, after the same stop
+16e3aaf           18:57    stopped by hand at 19:12 in the views, after the ECO had failed
+                           before routing on a scripting fault
+f8afe0c           19:12    ECO withdrawn at 20:14 after three route attempts; then the final
+                           stage, the views, both sign-off runs, the own checks and the drop
+                           over both levels
+================= ======== ==================================================================
+
+With the ECO withdrawn, the final stage wrote the routed top of the run
+at e5a7025 again, so the layouts, and every figure of section 2, are
+unchanged. The run ended at 21:18 (2 h 6 min from its last start, of
+which the ECO took 62 minutes and the top's sign-off about 51, set by
+DRC at 50.5).
+
+The target failed on ``flat-timing`` and ``ir-drop`` with the figures of
+section 2.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
+checks passed; ``slack``, ``ir`` and ``rtl`` open). The top's whole run
+now ends ``SIGNOFF OPEN``: 27 checks passed, and ``slack`` (hold
+-4.7 ps at FF on 11 scan inputs, setup +2.7 ps at SS), ``ir`` (3.05% and
+3.33%) and ``levels`` are open on their pending rows. ``record`` passes,
+since the recorded figures were renewed from the run at e5a7025.
+
+2. Run at commit e5a7025
+========================
+
+The run took place in the clone of the run at a163c43 (section 3),
 whose ``build/`` folder still held that run's slice and top. The clone
 was brought to commit a06f9c7 and ``make signoff`` was started at 13:07
 UTC on 2026-12-26: every slice stage before the views was skipped as
@@ -47,7 +86,7 @@ which DRC 47.5.
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-1.1 Slice
+2.1 Slice
 ---------
 
 The slice is the layout of the run at a163c43; only its views were
@@ -56,7 +95,7 @@ whole run ended ``SIGNOFF OPEN``: 24 checks passed, and ``slack``
 (-8.2 ps at SS on 2 endpoints), ``ir`` (0.99% and 1.19%) and ``rtl``
 (247 registers under other names) are open on their pending rows.
 
-1.2 Top
+2.2 Top
 -------
 
 The table compares the top with the one of the run at a163c43.
@@ -89,7 +128,7 @@ coverage, mutants and gatesim pass. The recorded figures were renewed
 from this run afterwards (``signoff run signoff/csr_top.toml --only
 exceptions,power,slack,placement --record``).
 
-1.3 Own checks
+2.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -111,7 +150,7 @@ scan shift              pass         slice 5 of 5 chains, top 41 of 41 chains (5
 four-state reset        pass         no control output unknown
 ======================= ============ ==============================================================
 
-1.4 Outcome
+2.4 Outcome
 -----------
 
 The two flat misses that this run was aimed at are gone: the spine's
@@ -125,7 +164,7 @@ registers now sit later; and the insertion delay (608.09 against
 hand-off. ``runs/csr_top_final.png`` is drawn from it (``make
 picture-final-top`` in the clone).
 
-2. Run at commit a163c43
+3. Run at commit a163c43
 ========================
 
 A fresh clone of commit 32387e0 was made on 2026-12-26 with an empty
@@ -146,7 +185,7 @@ none of them an input of a build stage. The clone has no
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-2.1 Slice
+3.1 Slice
 ---------
 
 The slice's whole run ended ``SIGNOFF OPEN``: 23 checks passed, and
@@ -172,7 +211,7 @@ were recorded from this slice afterwards (``signoff run
 signoff/csr_slice.toml --only exceptions,power,slack,placement
 --record``).
 
-2.2 Top
+3.2 Top
 -------
 
 The top was built on the new grid (M8 and M9 mesh 2.0 um, M7 straps at
@@ -203,7 +242,7 @@ mutants (90.0% and 100%) and gatesim pass. The top has 40,108 cells
 after synthesis, 54,321 placed cells and 9,255.3 um2 of cell area. Its
 pending rows and recorded figures were brought to this layout afterwards.
 
-2.3 Own checks
+3.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -239,7 +278,7 @@ The slice's own tree reaches its latest register 293.1 ps after its
 250 ps share of the insertion budget; that miss is listed as
 ``slice_insertion``.
 
-2.4 Outcome
+3.4 Outcome
 -----------
 
 The slice and the top of this run were the hand-off layouts until the
@@ -251,7 +290,7 @@ picture-final-slice`` and ``make picture-final-top`` in the clone). Against the 
 gained the slew and clock slew limits and 1 point of drop at each rail,
 and lost 44 ps of flat setup and 8 ps of insertion delay.
 
-3. Earlier run at commit b153cc3
+4. Earlier run at commit b153cc3
 ================================
 
 ``make signoff`` was started in a fresh clone of commit b153cc3, with an

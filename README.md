@@ -9,16 +9,17 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 (`csr_top`), in ASAP7 at 1.0 GHz.
 
 **The design is not signed off.** Both levels are at GDS, built by
-`make signoff` at commit e5a7025 (run record `runs/make_signoff.rst`),
-the slice in the same clone at commit a163c43 with inputs of the same
-content; later commits change records, documents and `signoff/pending`
-only. The slice's whole `signoff run` ends `SIGNOFF OPEN`: 24 checks
-pass, and it misses setup by 8.2 ps on two endpoints, static drop over
+`make signoff` at commit e5a7025 and built again, unchanged, at commit
+f8afe0c, whose top hold ECO was withdrawn (run record
+`runs/make_signoff.rst`); the slice was built in the same clone at
+commit a163c43 with inputs of the same content. Later commits change
+records, documents and `signoff/pending` only. The slice's whole
+`signoff run` ends `SIGNOFF OPEN`: 24 checks pass, and it misses setup by 8.2 ps on two endpoints, static drop over
 its share and the RTL match of the renumber unit's renamed registers.
-The top meets setup, slew (with a 200 ps limit at every slice input),
-clock slew, DRC, LVS, `equiv`, `rtl` and the power ratios; it misses
-hold on eleven scan inputs by up to 4.7 ps, its static drop share and
-the slice cell's open items. Over both levels, skew, insertion delay,
+The top's whole run ends `SIGNOFF OPEN`: it meets setup, slew (with a
+200 ps limit at every slice input), clock slew, DRC, LVS, `equiv`, `rtl`
+and the power ratios, and misses hold on eleven scan inputs by up to
+4.7 ps, its static drop share and the slice cell's open items. Over both levels, skew, insertion delay,
 flat setup and hold, and the drop on VSS miss. All are listed in
 `signoff/pending` and below. The RTL is frozen at
 commit 7bc3732; three top-level changes since then are listed under RTL
@@ -32,8 +33,8 @@ The table compares each target of the specification with the latest
 measured figure and names the run that gave it. Layout figures come from
 the run of `make signoff` at commit e5a7025 (2026-12-26), which rebuilt
 the top and renewed the slice's views in the clone where the slice had
-been built at commit a163c43; the RTL figures from the same run's
-sign-off. The run records are in `runs/`.
+been built at commit a163c43, and the run at commit f8afe0c repeated
+them; the RTL figures from the same runs' sign-off. The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -92,24 +93,29 @@ The main ones are:
   beside the macros; denser M5 straps over the whole slice cost 60 to
   120 ps of setup after routing.
 - The top's hold on eleven scan inputs (-4.7 ps). The top's hold ECO on
-  the extraction (`make eco-top`) was withdrawn in this run, because its
-  route kept one spacing violation; a route of only the changed nets and
-  their neighbours came out clean in a trial (run record of the top's
-  routing).
+  the extraction (`make eco-top`) was withdrawn in both runs: at e5a7025
+  its route kept one spacing violation, and at f8afe0c its route of the
+  nets near the 850 new cells stopped on pins without access. A trial
+  that routed the whole top again after the same repair came out clean,
+  with +2.9 ps of hold but -22.24 ps of setup on the edge inputs (run
+  record of the top's routing).
+- The slice's timing views give each output its latest path, so at FF
+  the top alone reads paths from a slice up to 21 ps better than flat
+  timing does (+12.49 against -8.62 ps on slice 3's `dr_data[218]`).
+  The top's hold ECO derates the slice arcs early to 0.88 for its
+  repair, and a user of the views must allow the same margin.
 - `equiv` and `rtl` pass at the top. The slice's `rtl` miss is the
   register naming of widened arrays; unwidened arrays met timing at
   global route in trial layouts but not after routing with denser straps.
 - The top is 2.4 times its planned size, mostly in the drain chains.
 
 `make signoff` ran at commit e5a7025 (run record `runs/make_signoff.rst`)
-in the clone where the slice had been built at commit a163c43. Its
-last start took 1 h 41 min: the top's ECO, final stage and views, the
+in the clone where the slice had been built at commit a163c43, and again
+in that clone at commit f8afe0c. The last run took 2 h 6 min: the top's
+ECO (withdrawn after three route attempts), final stage and views, the
 slice's sign-off beside them, the top's sign-off beside the own checks,
-and the drop over both levels; the top's earlier stages ran in the same
-clone at commit 78e0424 (1 h 20 min). It failed on flat timing, the drop
-over both levels and the top's sign-off, which failed only on one
-recorded figure besides its pending rows; the figures were renewed from
-it afterwards. The slice's sign-off ended `SIGNOFF OPEN`.
+and the drop over both levels. It failed on flat timing and the drop
+over both levels; both levels' sign-off runs ended `SIGNOFF OPEN`.
 `make ci` passed on commit a741b43 in a clean clone with an empty HOME
 (12 min 44 s).
 
