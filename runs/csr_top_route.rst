@@ -388,11 +388,21 @@ cells                     55,696           56,546
 
 The setup misses are all edge inputs into the ingress registers (worst
 ``edge_tkeep[28]`` to ``u_ingress.keep_error_lanes[3]/D``, then
-``edge_tkeep[51]`` and ``edge_tkeep[11]`` into ``beat_lanes``), whose
-input delay counts from the mean clock arrival and whose capturing
-registers sit on clock nets that were routed again. So a full route
-mends hold but leaves the edge inputs up to 22.24 ps short of setup,
-and the stage in the repository stays as it ran.
+``edge_tkeep[51]`` and ``edge_tkeep[11]`` into ``beat_lanes``). Their
+clocks hardly moved (the reference register's leaf 478.0 against
+478.9 ps, the capturing register 1,413.7 against 1,414.0 ps). The data
+path grew instead, from 271 to 454 ps, because the repair put two
+``HB4xp67`` delay cells of about 120 ps each on it to meet the 8 ps hold
+margin of this input, whose minimum input delay is 0. The setup margin
+of 5 ps held on the estimate, and the routed wires of the new cells took
+it away. A second trial with a setup margin of 30 ps made the same
+repair (851 cells) and was stopped. The delay cells come from the kit's
+fractional-drive family, which the flow's ``DONT_USE_CELLS`` bars
+(``*xp*``): the stage's script, like the slice's ECO, sets no dont-use
+list before its repair, and the hand-off slice holds 575 ``HB4xp67``
+cells from its own ECO. So a full route mends hold, but the repair
+needs the flow's dont-use list and a check of setup after routing, and
+the stage in the repository stays as it ran.
 
 Lockup latch nets during placement
 ==================================

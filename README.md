@@ -104,6 +104,9 @@ The main ones are:
   timing does (+12.49 against -8.62 ps on slice 3's `dr_data[218]`).
   The top's hold ECO derates the slice arcs early to 0.88 for its
   repair, and a user of the views must allow the same margin.
+- The ECO scripts of both levels set no dont-use list, so their hold
+  repair takes delay cells that the flow bars: the hand-off slice holds
+  575 `HB4xp67` cells. Sign-off passes them.
 - `equiv` and `rtl` pass at the top. The slice's `rtl` miss is the
   register naming of widened arrays; unwidened arrays met timing at
   global route in trial layouts but not after routing with denser straps.
@@ -116,8 +119,8 @@ ECO (withdrawn after three route attempts), final stage and views, the
 slice's sign-off beside them, the top's sign-off beside the own checks,
 and the drop over both levels. It failed on flat timing and the drop
 over both levels; both levels' sign-off runs ended `SIGNOFF OPEN`.
-`make ci` passed on commit a741b43 in a clean clone with an empty HOME
-(12 min 44 s).
+`make ci` passed on commit 1ed1ce5 in a clean clone with an empty HOME
+(12 min 24 s).
 
 ## RTL freeze
 
