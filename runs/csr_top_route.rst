@@ -400,9 +400,30 @@ repair (851 cells) and was stopped. The delay cells come from the kit's
 fractional-drive family, which the flow's ``DONT_USE_CELLS`` bars
 (``*xp*``): the stage's script, like the slice's ECO, sets no dont-use
 list before its repair, and the hand-off slice holds 575 ``HB4xp67``
-cells from its own ECO. So a full route mends hold, but the repair
-needs the flow's dont-use list and a check of setup after routing, and
-the stage in the repository stays as it ran.
+cells from its own ECO.
+
+A third trial (eight threads) read the flow's dont-use list before the
+repair and then routed the whole top again. The repair reached the
+8 ps margin on every endpoint with 888 cells and no delay cell of the
+barred family, and the router reached 0 violations in its 24th
+iteration, after 26 minutes. Timed as above, with 5% on-chip variation:
+
+============================== ================ ================
+figure                         before the ECO   third trial
+============================== ================ ================
+hold at FF                     -4.69 ps         +5.18 ps
+hold at FF, slice arcs at 0.88 \-               +5.18 ps
+setup at SS                    +2.73 ps         -6.23 ps
+cells                          55,696           56,584
+============================== ================ ================
+
+The setup misses are five enables of the clock gates behind
+``wr1_awready`` (worst ``_61394__clone_32/ENA``), the same kind of path
+as the worst one before the ECO (``wr0_wready`` into
+``_61336__clone_31/ENA``, +2.73 ps). So the dont-use list and a full
+route mend hold, including the paths from the slices with the derate
+that matches flat timing, and leave these enables 6.23 ps short of
+setup. The stage in the repository stays as it ran.
 
 Lockup latch nets during placement
 ==================================

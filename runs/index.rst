@@ -106,4 +106,7 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 54   ``make signoff`` at f8afe0c     top      sign-off     +2.7      0          -4.7      0          0     9,466        ``make_signoff.rst``
      (ECO withdrawn, layouts of
      e5a7025)
+55   dont-use list and whole top     top      route        -6.23     not kept   +5.18     \-         0     9,531        ``csr_top_route.rst``
+     routed again after the ECO's
+     repair (trial)
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -96,9 +96,9 @@ The main ones are:
   the extraction (`make eco-top`) was withdrawn in both runs: at e5a7025
   its route kept one spacing violation, and at f8afe0c its route of the
   nets near the 850 new cells stopped on pins without access. A trial
-  that routed the whole top again after the same repair came out clean,
-  with +2.9 ps of hold but -22.24 ps of setup on the edge inputs (run
-  record of the top's routing).
+  that read the flow's dont-use list before the repair and routed the
+  whole top again came out clean, with +5.18 ps of hold and -6.23 ps of
+  setup at five clock-gate enables (run record of the top's routing).
 - The slice's timing views give each output its latest path, so at FF
   the top alone reads paths from a slice up to 21 ps better than flat
   timing does (+12.49 against -8.62 ps on slice 3's `dr_data[218]`).
