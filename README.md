@@ -119,8 +119,8 @@ ECO (withdrawn after three route attempts), final stage and views, the
 slice's sign-off beside them, the top's sign-off beside the own checks,
 and the drop over both levels. It failed on flat timing and the drop
 over both levels; both levels' sign-off runs ended `SIGNOFF OPEN`.
-`make ci` passed on commit 1ed1ce5 in a clean clone with an empty HOME
-(12 min 24 s).
+`make ci` passed on commit 9dc4f3d in a clean clone with an empty HOME
+(11 min 48 s).
 
 ## RTL freeze
 
