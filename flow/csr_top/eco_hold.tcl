@@ -5,6 +5,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 load_design $::env(ECO_INPUT) 5_route.sdc
+
+# The SDC is read on the extraction. Its port budgets count from the
+# register nearest the mean clock arrival, and chosen on the database
+# alone that register came 11 ps ahead of the extracted mean at SS, so
+# the repair read the input paths 11 ps faster than sign-off does and
+# took the clock-gate enables behind wr1_awready to -6.2 ps.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_NAME).spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -49,6 +58,10 @@ foreach net [$block getNets] {
 # the extraction of the routed top, to the margin below, and no repair
 # may take a path's setup slack under the setup margin. Nets that the
 # repair leaves alone keep their extracted parasitics.
+#
+# The flow's dont-use list is read first. Without it the repair took
+# HB4xp67 delay cells, about 120 ps each at SS, which the list bars.
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -98,50 +111,14 @@ check_placement -verbose
 # Routing
 # ======================================================================
 
-# The changed nets, and every net of a cell within 4 um of a new or
-# resized cell, lose their wires and are routed again from the global
-# routes. With only the changed nets rerouted, the router stopped in pin
-# access on a net that the repair had not touched (DRT-1231). With every
-# data wire removed, it left one M2 spacing violation beside a slice.
-# Nearby clock nets are routed again too. Nets of more than 8 pins are
-# routed again only if their pins changed: a scan enable that reached
-# into the area from afar left pins far outside it without access.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {4 * $dbu}]
-set near_fanout 8
-set bucket_size [expr {10 * $dbu}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [string match FILL* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $inst
-}
-
-set near_nets [dict create]
-foreach cell $changed_cells {
-  lassign [$cell getLocation] cell_x cell_y
-  for {set bucket_x [expr {($cell_x - $reach) / $bucket_size}]} {$bucket_x <= ($cell_x + $reach) / $bucket_size} {incr bucket_x} {
-    for {set bucket_y [expr {($cell_y - $reach) / $bucket_size}]} {$bucket_y <= ($cell_y + $reach) / $bucket_size} {incr bucket_y} {
-      if {![dict exists $buckets $bucket_x,$bucket_y]} {
-        continue
-      }
-      foreach inst [dict get $buckets $bucket_x,$bucket_y] {
-        lassign [$inst getLocation] x y
-        if {abs($x - $cell_x) > $reach || abs($y - $cell_y) > $reach} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] <= $near_fanout} {
-            dict set near_nets [$net getName] 1
-          }
-        }
-      }
-    }
-  }
-}
+# The global routes of the changed nets are renewed first. Then every
+# wire is removed, clock nets included, and the whole top is routed
+# again from its global routes. Partial routes failed here: with only
+# the changed nets rerouted, or those and the nets of every cell within
+# 4 um of a new cell, the router stopped on pins of kept nets that it
+# had ripped up (DRT-1231); with every data wire removed and the clock
+# wires kept, one M2 spacing violation stayed beside a slice.
+global_route -end_incremental
 
 set changed_nets 0
 set rerouted 0
@@ -150,58 +127,27 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-  incr changed_nets $changed
+  incr changed_nets [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
   set wire [$net getWire]
-  if {$wire ne "NULL" && ($changed || [dict exists $near_nets $name])} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
 }
 puts "ECO: [llength $changed_cells] new or resized cells, $changed_nets new or changed nets, $rerouted nets routed again"
 
-global_route -end_incremental
 set arguments {}
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# The router can stop on a pin that has lost its access point
-# (DRT-1231), here on pins whose own nets kept their wires while a
-# neighbouring net was routed again. Every net of such a pin's cell then
-# loses its wires, and the route starts again, at most twice.
+# The ECO is withdrawn, and the routed top goes on unchanged, where the
+# router stops or leaves a violation or an unrouted net. The stage then
+# writes no database, and make says so.
 set drc_file $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt
-set attempt 1
-while {1} {
-  file delete $drc_file
-  set route_log ""
-  set command [list detailed_route -output_drc $drc_file -verbose 1 {*}$arguments]
-  if {![catch {tee -variable route_log $command} message]} {
-    break
-  }
-  set cells {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    set cell [$block findInst [string range $pin 0 [string last / $pin]-1]]
-    if {$cell ne "NULL" && $cell ni $cells} {
-      lappend cells $cell
-    }
-  }
-  if {$attempt == 3 || ![llength $cells]} {
-    # The ECO is withdrawn, and the routed top goes on unchanged, where
-    # the router stops or leaves a violation or an unrouted net. The
-    # stage then writes no database, and make says so.
-    puts "ECO withdrawn: detailed routing stopped: $message"
-    exit 0
-  }
-  foreach cell $cells {
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  incr attempt
-  puts "ECO: route attempt $attempt, the nets of [llength $cells] cells without pin access routed again: [lmap cell $cells {$cell getName}]"
+file delete $drc_file
+if {[catch {detailed_route -output_drc $drc_file -verbose 1 {*}$arguments} message]} {
+  puts "ECO withdrawn: detailed routing stopped: $message"
+  exit 0
 }
 set violations 0
 if {[file exists $drc_file]} {
