@@ -130,9 +130,9 @@ fix and the run that must pass before the row is closed.
      - The top's registers hang from leaf trees balanced to the slice
        flops, so both levels have one mean arrival.
      - flat timing script (skew at each corner, boundary paths)
-     - open: the flat timing script reads 227.13 ps of skew at SS,
-       170.57 ps at FF and 189.05 ps at TT on the layouts of ``make
-       signoff`` at commit e5a7025 (210.71 ps at SS on the top's fourth
+     - open: the flat timing script reads 227.28 ps of skew at SS,
+       170.13 ps at FF and 189.23 ps at TT on the layouts of ``make
+       signoff`` at commit dc53994 (210.71 ps at SS on the top's fourth
        layout); the slice's own tree spans 124 ps at SS (run records of
        ``make signoff`` and of flat timing)
    * - R11
@@ -145,9 +145,9 @@ fix and the run that must pass before the row is closed.
        300 um, and a split of 250 ps top, 250 ps slice and 100 ps held back.
      - flat timing script (insertion from the top pin to each slice flop,
        each corner)
-     - open: the flat timing script reads 608.09 ps at SS, 427.83 ps at
-       FF and 494.03 ps at TT on the layouts of ``make signoff`` at
-       commit e5a7025; the top's fourth layout had met it at 597.21 ps
+     - open: the flat timing script reads 608.29 ps at SS, 427.99 ps at
+       FF and 494.20 ps at TT on the layouts of ``make signoff`` at
+       commit dc53994; the top's fourth layout had met it at 597.21 ps
        (run records of flat timing and of ``make signoff``)
    * - R12
      - Liberty already gives each macro clock pin 2.69 mW. Adding the full
@@ -158,7 +158,7 @@ fix and the run that must pass before the row is closed.
        computes the drop on the specification's basis.
      - ``signoff`` ir at both levels, project IR script at 1.25 times full
        load
-     - open: on the layouts of ``make signoff`` at commit e5a7025,
+     - open: on the layouts of ``make signoff`` at commit dc53994,
        sign-off ir reads 0.99% and 1.19% in the slice against 0.5%, and
        3.05% and 3.33% in the top against 1.9% with the bumps as
        sources; the project's script reads 2.840% on VDD and 3.027% on

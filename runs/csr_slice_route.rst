@@ -310,3 +310,32 @@ delay (250 ps) and the skew over both levels. The clone split in
 registers. Keeping small groups with their parent gate, or splitting
 along macro edges, is the next change to the slice's tree; it needs a
 rebuild of the slice and has not been made.
+
+9. Tap groups split at macros (trial)
+=====================================
+
+A trial tested the split along macro edges on the rebuild's placed
+slice (six threads, scratch folder, not committed). ``clock_split``
+also split a group of the first tree level whose centre lay inside a
+macro, so that no tap had to stand at a macro's edge with sinks on both
+sides. That gave 73 taps instead of 64, and the level above took up to ten taps a buffer to keep three levels. The
+slice was routed and extracted as in the ECO's first step, and the
+figures are compared with the same step of the rebuild at a163c43.
+
+========================= ================ =================
+figure (SS)               a163c43          trial
+========================= ================ =================
+earliest register         170.0 ps         196.3 ps
+latest register           293.6 ps         320.5 ps
+skew                      123.6 ps         124.2 ps
+setup, before the ECO     -39.8 ps         -37.0 ps
+========================= ================ =================
+
+The whole tree moved 26 ps later. Buffer ``clk_level2_8`` now drove ten
+taps and took 116 ps from the root buffer's output instead of 91 ps,
+and ``_41792__clone_5`` stood alone behind a tap of its own whose
+17.6 fF wire still crossed the macro (57.8 ps). The latest register
+moved to ``u_degree_counter.queue_value[3][53]``. Splitting at the
+centre only moves the long wire one level up, so the trial was
+stopped before the ECO and the flow keeps its tree. The clones at the
+bank's edge need a placement of their own, which has not been tried.

@@ -425,6 +425,56 @@ route mend hold, including the paths from the slices with the derate
 that matches flat timing, and leave these enables 6.23 ps short of
 setup. The stage in the repository stays as it ran.
 
+Hold ECO with the dont-use list and a full route
+================================================
+
+The third trial's setup miss came from the constraints, not from the
+route. The port budgets count from the register nearest the mean clock
+arrival (``at_mean_arrival``), and the stage read the SDC on the
+database before the extracted parasitics. On the routed top of
+e5a7025 that picked ``u_ctrl.done/CLK``, which the extraction puts at
+432.7 ps at SS against a mean of 443.8 ps, so every input path looked
+11 ps faster to the repair than to sign-off:
+
+=================================================== ============
+path ``wr1_wready`` to ``_61394__clone_32/ENA``      setup at SS
+=================================================== ============
+SDC read before the parasitics                       +35.8 ps
+SDC read on the extraction                           +24.0 ps
+=================================================== ============
+
+Commit dc53994 therefore reads the extracted parasitics before the SDC
+in ``eco_hold.tcl`` (and in ``eco_extract.tcl``, whose report had the
+same fault), reads the flow's dont-use list before the repair, and
+routes the whole top again after it, as in the third trial. In ``make
+signoff`` at dc53994 the stage repaired the routed top of e5a7025 from
+-8.7 ps (slice arcs at 0.88) to +8.0 ps with 515 new or resized cells,
+139 of them hold buffers, and the router reached 0 violations in its
+seventh iteration after 29 minutes at eight threads (21,635, 3,058,
+2,000, 97, 3, 3, 0). Sign-off of the whole top reads:
+
+=============================== ================ ================
+figure                          e5a7025          dc53994
+=============================== ================ ================
+cells (no taps, fill)           55,696           56,211
+cell area                       9,466.0 um2      9,503.5 um2
+``HB4xp67`` cells               0                0
+setup at SS                     +2.7 ps          +5.0 ps
+hold at FF                      -4.7 ps          +5.3 ps
+flat hold at FF                 -8.62 ps         +0.80 ps
+=============================== ================ ================
+
+The worst setup path is still ``wr0_wready`` into
+``_61336__clone_31/ENA``, and the worst hold path runs from
+``gen_spine[5].u_spine.u_wake_sync.stage1`` to
+``gen_spine[7].u_spine.up2_sum_valid``. In flat timing the worst hold
+path now lies inside slice 4 (+0.80 ps), and the paths from a slice
+into the top keep +7.4 ps. The stage report of the final database
+reads -2.5 ps of setup at SS against sign-off's +5.0 ps. Its hook
+(``final_report.tcl``) reads the parasitics after ORFS has read the
+SDC, as the ECO did before, which would explain the gap; this was not
+checked further.
+
 Lockup latch nets during placement
 ==================================
 

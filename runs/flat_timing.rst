@@ -266,5 +266,35 @@ slices' trunks differ by 26 ps (slice 3 earliest, slice 0 latest), and
 the slice's late branches add 37 ps above its 99th percentile. The spread
 of late latencies (164 ps) runs from the top's earliest register to
 slice 0's latest, and each of the three takes part. The insertion miss
-(608.09 ps) lies on slice 0 alone: with its trunk as short as slice 3's,
-the latest register would be at about 582 ps.
+lies on slices 0, 1 and 2, whose latest registers are reached at 608.1,
+604.6 and 606.0 ps (slices 3 to 7 between 581.7 and 596.6 ps). With
+slice 0's trunk as short as slice 3's, its latest register would be at
+about 582 ps.
+
+Layout of make signoff at dc53994
+=================================
+
+The top's hold ECO of commit dc53994 repaired the routed top to 8 ps
+of hold with the slices' arcs derated early to 0.88 and routed it
+again whole (run record of the top's routing). The script on that
+layout, in ``make signoff``:
+
+============================== ============ ============
+figure                         e5a7025      dc53994
+============================== ============ ============
+skew at SS / FF / TT (ps)      227.13 /     227.28 /
+                               170.57 /     170.13 /
+                               189.05       189.23
+insertion at SS (ps)           608.09       608.29
+setup, worst at SS (ps)        -37.38       -35.63
+hold, worst at FF (ps)         -8.62        +0.76
+hold, slice to top at FF (ps)  -8.62        +7.37
+hold, worst at TT, shift (ps)  -0.14        +12.78
+============================== ============ ============
+
+Hold is met at every corner and in both modes; the worst path now lies
+inside slice 4 (``u_renumber.id[3][29]`` into its map RAM's data
+input). Setup still misses only at ``wr0_wready`` into
+``_61336__clone_31/ENA``. Skew and insertion moved by less than 0.5 ps,
+since the repair works on data paths and the clock nets were only
+routed again.

@@ -109,4 +109,16 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 55   dont-use list and whole top     top      route        -6.23     not kept   +5.18     \-         0     9,531        ``csr_top_route.rst``
      routed again after the ECO's
      repair (trial)
+56   ``make signoff`` at dc53994:    top      sign-off     +5.0      0          +5.3      0          0     9,504        ``make_signoff.rst``,
+     hold ECO with the dont-use                                                                                         ``csr_top_route.rst``
+     list, SDC read on the
+     extraction, whole top routed
+     again
+57   flat timing, power ratios and   both     sign-off     -35.63    \-         +0.76     \-         \-    \-           ``flat_timing.rst``,
+     static drop, ``make signoff``                                                                                      ``ir_drop.rst``
+     at dc53994
+58   slice tap groups split at       slice    route        -37.0     -891.4     -22.6     \-         0     4,147        ``csr_slice_route.rst``
+     macros (trial, before the ECO)
+59   slice grid trials at the row    slice    sign-off     \-        \-         \-        \-         \-    \-           ``ir_drop.rst``
+     ends (halo 0, macro rings)
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -107,6 +107,22 @@ grids, the top rebuilt), the script gives 2.840% on VDD (slice 6) and
 cells change the drop by less than 0.01 points, and VSS still misses 3%
 at slices 0 and 4.
 
+On the layouts of ``make signoff`` at commit dc53994 (the same slice,
+the top after its hold ECO) the script gives the same worst figures:
+2.840% on VDD (slice 6) and 3.027% on VSS (slice 0; slice 4 3.022%),
+the slice alone 1.233% and 1.482%, the top 1.606% and 1.545%.
+
+Two grid trials on that slice were run with the script in a scratch
+folder. With the macro grid's halo at 0, so that the core grid's M5
+straps may run up to the macros, the drop did not change at all. The
+worst node of both rails lies at the end of a row beside combining
+buffer data bank 1 (``place4083`` at x = 109.35 um, y = 37.26 um), where
+the rows stop at the macro's 2 um keep-out and the nearest M5 strap
+feeds the rail from one side only. A ring around each macro on M5 and
+M6 over the row ends left the VDD pins of three macros unconnected, and
+the script stopped on PSM-0069, as it must. Straps at those row ends
+remain the remedy to try; neither trial is in the flow.
+
 Grid trials on the third layout
 ===============================
 

@@ -7,14 +7,73 @@
 Run record: make signoff from a clean checkout
 ==============================================
 
-Four runs are recorded here, the latest one first. Its layouts are
-those of the run at commit e5a7025, whose figures it repeats, and they
-are the ones that the project hands off.
+Five runs are recorded here, the latest one first. Its top, on the
+slice of the run at e5a7025, is the layout that the project hands off.
 
-1. Run at commit f8afe0c
+1. Run at commit dc53994
 ========================
 
-The clone of the run at e5a7025 (section 2) was brought to commit
+The clone of the run at f8afe0c (section 2) was brought to commit
+dc53994, whose top ECO reads the dont-use list, routes the whole top
+again and reads the SDC on the extraction (run record of the top's
+routing, hold ECO with the dont-use list and a full route). ``make
+signoff`` started at 23:07 UTC on 2026-12-26 and ended at 01:02 on
+2026-12-27 (1 h 55 min). Every stage before the top's ECO was skipped
+as unchanged in content, so the slice is that of the run at e5a7025.
+The ECO took 37 minutes, the final stage 10 and the views 6; the
+slice's sign-off ran beside them, and the top's sign-off took 55
+minutes (DRC 54).
+
+The ECO repaired hold with 515 new or resized cells and its route
+reached 0 violations, so this is the first hand-off top that carries
+the ECO. The table compares the top with the run at e5a7025.
+
+=================================== ================ ================
+figure                              e5a7025          dc53994
+=================================== ================ ================
+placed cells (no taps, fill)        55,696           56,211
+cell area                           9,466.0 um2      9,503.5 um2
+SLVT share                          3.4%             3.3%
+setup at SS (sign-off)              +2.7 ps          +5.0 ps
+hold at FF (sign-off)               -4.7 ps          +5.3 ps
+flat setup at SS                    -37.38 ps        -35.63 ps
+flat hold at FF                     -8.62 ps         +0.76 ps
+skew over both levels, SS           227.13 ps        227.28 ps
+insertion delay, SS                 608.09 ps        608.29 ps
+drop over both levels, VDD / VSS    2.840% / 3.027%  2.840% / 3.027%
+=================================== ================ ================
+
+The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
+The slice's whole run ended ``SIGNOFF OPEN`` as before (24 checks
+passed; ``slack``, ``ir`` and ``rtl`` open). The top's whole run ended
+``SIGNOFF FAIL`` with 27 checks passed, ``ir`` and ``levels`` open, and
+``slack`` failed on its pending row alone::
+
+  FAIL  slack        30 of 31 items passed, 396 s
+          fail pending/*: nothing fails under the pending row csr_top:slack: remove the row
+
+The row went at commit 1ebb109, which changes ``signoff/pending``
+only, and the top's whole run was started again in the same clone at
+that commit (``--out build/signoff/csr_top.rerun``) from 01:08 to
+02:04. It ended ``SIGNOFF OPEN csr_top (not signed off): 28 passed;
+open: ir, levels``, with ``slack`` passing 30 of 30 items. The recorded
+figures in ``runs/signoff.csv`` were then renewed from this layout
+(``--only exceptions,power,slack,placement --record``): cell area
+9,503.52 um2, setup +5.001 ps, hold +5.32 ps, power 439.185 mW.
+
+The own checks gave: gated flops 98.9% and 97.7%, SLVT 6.6% and 3.3%
+(pass); power ratios 7.5% idle (5.978 mW) and 32.6% two slices
+(25.860 mW) of the full-load 79.312 mW (pass); scan shift 5 of 5 and 41
+of 41 chains (pass); four-state reset (pass); flat timing (fail: skew
+at every corner, insertion at SS and setup at SS into the clock gate
+behind ``wr0_wready``, whose input delay counts from a slice register
+in the flat netlist; hold is met at every corner); drop over both
+levels (fail: VSS 3.027% at slice 0 and 3.022% at slice 4).
+
+2. Run at commit f8afe0c
+========================
+
+The clone of the run at e5a7025 (section 3) was brought to commit
 fab7a96, which widened the top's hold ECO (run record of the top's
 routing, hold ECO with a wider margin), and ``make signoff`` was started
 at 17:43 UTC on 2026-12-26. Every stage before the ECO was skipped as
@@ -36,23 +95,23 @@ f8afe0c           19:12    ECO withdrawn at 20:14 after three route attempts; th
 ================= ======== ==================================================================
 
 With the ECO withdrawn, the final stage wrote the routed top of the run
-at e5a7025 again, so the layouts, and every figure of section 2, are
+at e5a7025 again, so the layouts, and every figure of section 3, are
 unchanged. The run ended at 21:18 (2 h 6 min from its last start, of
 which the ECO took 62 minutes and the top's sign-off about 51, set by
 DRC at 50.5).
 
 The target failed on ``flat-timing`` and ``ir-drop`` with the figures of
-section 2.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
+section 3.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
 checks passed; ``slack``, ``ir`` and ``rtl`` open). The top's whole run
 now ends ``SIGNOFF OPEN``: 27 checks passed, and ``slack`` (hold
 -4.7 ps at FF on 11 scan inputs, setup +2.7 ps at SS), ``ir`` (3.05% and
 3.33%) and ``levels`` are open on their pending rows. ``record`` passes,
 since the recorded figures were renewed from the run at e5a7025.
 
-2. Run at commit e5a7025
+3. Run at commit e5a7025
 ========================
 
-The run took place in the clone of the run at a163c43 (section 3),
+The run took place in the clone of the run at a163c43 (section 4),
 whose ``build/`` folder still held that run's slice and top. The clone
 was brought to commit a06f9c7 and ``make signoff`` was started at 13:07
 UTC on 2026-12-26: every slice stage before the views was skipped as
@@ -86,7 +145,7 @@ which DRC 47.5.
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-2.1 Slice
+3.1 Slice
 ---------
 
 The slice is the layout of the run at a163c43; only its views were
@@ -95,7 +154,7 @@ whole run ended ``SIGNOFF OPEN``: 24 checks passed, and ``slack``
 (-8.2 ps at SS on 2 endpoints), ``ir`` (0.99% and 1.19%) and ``rtl``
 (247 registers under other names) are open on their pending rows.
 
-2.2 Top
+3.2 Top
 -------
 
 The table compares the top with the one of the run at a163c43.
@@ -128,7 +187,7 @@ coverage, mutants and gatesim pass. The recorded figures were renewed
 from this run afterwards (``signoff run signoff/csr_top.toml --only
 exceptions,power,slack,placement --record``).
 
-2.3 Own checks
+3.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -150,7 +209,7 @@ scan shift              pass         slice 5 of 5 chains, top 41 of 41 chains (5
 four-state reset        pass         no control output unknown
 ======================= ============ ==============================================================
 
-2.4 Outcome
+3.4 Outcome
 -----------
 
 The two flat misses that this run was aimed at are gone: the spine's
@@ -164,7 +223,7 @@ registers now sit later; and the insertion delay (608.09 against
 hand-off. ``runs/csr_top_final.png`` is drawn from it (``make
 picture-final-top`` in the clone).
 
-3. Run at commit a163c43
+4. Run at commit a163c43
 ========================
 
 A fresh clone of commit 32387e0 was made on 2026-12-26 with an empty
@@ -185,7 +244,7 @@ none of them an input of a build stage. The clone has no
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-3.1 Slice
+4.1 Slice
 ---------
 
 The slice's whole run ended ``SIGNOFF OPEN``: 23 checks passed, and
@@ -211,7 +270,7 @@ were recorded from this slice afterwards (``signoff run
 signoff/csr_slice.toml --only exceptions,power,slack,placement
 --record``).
 
-3.2 Top
+4.2 Top
 -------
 
 The top was built on the new grid (M8 and M9 mesh 2.0 um, M7 straps at
@@ -242,7 +301,7 @@ mutants (90.0% and 100%) and gatesim pass. The top has 40,108 cells
 after synthesis, 54,321 placed cells and 9,255.3 um2 of cell area. Its
 pending rows and recorded figures were brought to this layout afterwards.
 
-3.3 Own checks
+4.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -278,7 +337,7 @@ The slice's own tree reaches its latest register 293.1 ps after its
 250 ps share of the insertion budget; that miss is listed as
 ``slice_insertion``.
 
-3.4 Outcome
+4.4 Outcome
 -----------
 
 The slice and the top of this run were the hand-off layouts until the
@@ -290,7 +349,7 @@ picture-final-slice`` and ``make picture-final-top`` in the clone). Against the 
 gained the slew and clock slew limits and 1 point of drop at each rail,
 and lost 44 ps of flat setup and 8 ps of insertion delay.
 
-4. Earlier run at commit b153cc3
+5. Earlier run at commit b153cc3
 ================================
 
 ``make signoff`` was started in a fresh clone of commit b153cc3, with an

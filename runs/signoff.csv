@@ -30,16 +30,16 @@ csr_top,bench_pass1_edges_per_kcycle,8000
 csr_top,bench_pass2_edges_per_kcycle,8000
 csr_top,bench_two_slice_end_ns,5248.5
 csr_top,bench_two_slice_start_ns,4737.5
-csr_top,cell_area_um2,9465.98
+csr_top,cell_area_um2,9503.52
 csr_top,core_area_um2,210569
 csr_top,die_area_um2,214912
 csr_top,excepted_endpoints,4740
 csr_top,exceptions,18
-csr_top,hold_slack_ns,-0.004687
+csr_top,hold_slack_ns,0.00532
 csr_top,max_delays_ns,6
 csr_top,period_ns,1
-csr_top,power_mw,439.158
-csr_top,setup_slack_ns,0.002733
+csr_top,power_mw,439.185
+csr_top,setup_slack_ns,0.005001
 csr_top,synth_cells,40027
 csr_top,timed_endpoints,60664
 csr_top,wire_length_um,969065
