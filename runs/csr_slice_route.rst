@@ -337,5 +337,39 @@ and ``_41792__clone_5`` stood alone behind a tap of its own whose
 17.6 fF wire still crossed the macro (57.8 ps). The latest register
 moved to ``u_degree_counter.queue_value[3][53]``. Splitting at the
 centre only moves the long wire one level up, so the trial was
-stopped before the ECO and the flow keeps its tree. The clones at the
-bank's edge need a placement of their own, which has not been tried.
+stopped before the ECO, and the taps keep their groups.
+
+10. Clock-gate copies split at macros
+=====================================
+
+The second trial applied the same rule one level lower: a clock gate's
+registers are split into another copy where their centre lies inside a
+macro. On the same placed slice this made three more copies (351
+instead of 348) and left the tree as before (604 sinks, 64 taps, 8 and
+1 buffers above them). The slice was routed (0 violations) and
+extracted as in the ECO's first step.
+
+========================= ================ =================
+figure (SS)               a163c43          copies split
+========================= ================ =================
+earliest register         170.0 ps         167.0 ps
+latest register           293.6 ps         275.1 ps
+skew                      123.6 ps         108.1 ps
+setup, before the ECO     -39.8 ps         -13.0 ps
+TNS, before the ECO       -432.4 ps        -20.9 ps
+hold at FF, before the    -20.8 ps         -20.5 ps
+ECO
+========================= ================ =================
+
+The latest register is now ``in_valid_q``, and the three registers'
+branches no longer stand out. Against the flat insertion delay of
+608.29 ps this would give about 590 ps. The setup figures are not a
+like-for-like comparison: the trial's extraction step already read the
+SDC again on the extraction (see the top's routing record), so its
+port budgets count from the register that sign-off picks. The flow
+takes the rule in ``clock_gates`` from the commit that adds this
+section, together with the dont-use list and the SDC order in the
+slice's ECO scripts. The ECO, the final
+stage and sign-off of this slice have not run yet; they run in the
+next ``make signoff``.
+

@@ -121,4 +121,7 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
      macros (trial, before the ECO)
 59   slice grid trials at the row    slice    sign-off     \-        \-         \-        \-         \-    \-           ``ir_drop.rst``
      ends (halo 0, macro rings)
+60   slice clock-gate copies split   slice    route        -13.0     -20.9      -20.5     \-         0     4,137        ``csr_slice_route.rst``
+     at macros (trial, before the
+     ECO)
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

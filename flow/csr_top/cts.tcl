@@ -47,8 +47,9 @@ foreach index {0 1 2 3 4 5 6 7} {
 # ======================================================================
 
 # As in the slice: every gate drives its registers without a buffer, is
-# sized up to ICGx5 and cloned where it has more than 16 registers or
-# where they spread over more than 30 um. The slice gates, which drive
+# sized up to ICGx5 and cloned where it has more than 16 registers,
+# where they spread over more than 30 um, or where their centre lies in
+# a slice. The slice gates, which drive
 # their trunks, take ICGx5 too and go back beside the root; detailed
 # placement settles them among their neighbours.
 clock_gates ICGx5_ASAP7_75t_L 16 30

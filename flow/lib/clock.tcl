@@ -37,9 +37,10 @@ proc clock_place {inst x y} {
 }
 
 # Split a list of pins at the median of the longer side of their box
-# until no group holds more than size pins or spans more than span
-# (half perimeter, database units)
-proc clock_split {iterms size {span 0}} {
+# until no group holds more than size pins, spans more than span (half
+# perimeter, database units) or has its centre inside one of the boxes
+# in blocked ({x1 y1 x2 y2} each)
+proc clock_split {iterms size {span 0} {blocked {}}} {
   set points {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] - x y
@@ -49,14 +50,35 @@ proc clock_split {iterms size {span 0}} {
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $iterms] < 2 || ([llength $iterms] <= $size && ($span == 0 || $width + $height <= $span))} {
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set inside 0
+  foreach box $blocked {
+    lassign $box x1 y1 x2 y2
+    if {$x1 < $centre_x && $centre_x < $x2 && $y1 < $centre_y && $centre_y < $y2} {
+      set inside 1
+    }
+  }
+  if {[llength $iterms] < 2 || ([llength $iterms] <= $size && ($span == 0 || $width + $height <= $span) && !$inside)} {
     return [list $iterms]
   }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clock_split [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-                 [clock_split [lrange $sorted $half end] $size $span]]
+  return [concat [clock_split [lrange $sorted 0 [expr {$half - 1}]] $size $span $blocked] \
+                 [clock_split [lrange $sorted $half end] $size $span $blocked]]
+}
+
+# Boxes of the block's macros, as clock_split takes them
+proc clock_macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
 }
 
 # ======================================================================
@@ -64,9 +86,9 @@ proc clock_split {iterms size {span 0}} {
 # ======================================================================
 
 # Give every clock gate the master gate_master, and clone each gate
-# whose registers number more than size or spread over more than
-# span_um (half perimeter), so that each copy drives a compact group
-# and sits at its centre
+# whose registers number more than size, spread over more than span_um
+# (half perimeter) or have their centre inside a macro, so that each
+# copy drives a compact group and sits at its centre
 proc clock_gates {gate_master size span_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -77,11 +99,14 @@ proc clock_gates {gate_master size span_um} {
       lappend gates $inst
     }
   }
+  # A copy whose registers lie on both sides of a macro is legalized
+  # to the macro's edge, with long wires to both sides
+  set blocked [clock_macro_boxes]
   set clones 0
   foreach gate $gates {
     $gate swapMaster $master
     set output [[$gate findITerm GCLK] getNet]
-    set groups [clock_split [clock_loads $output] $size [expr {round($span_um * $dbu)}]]
+    set groups [clock_split [clock_loads $output] $size [expr {round($span_um * $dbu)}] $blocked]
     clock_place $gate {*}[clock_centre [lindex $groups 0]]
     set copy 0
     foreach group [lrange $groups 1 end] {
