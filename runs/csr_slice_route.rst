@@ -367,9 +367,10 @@ branches no longer stand out. Against the flat insertion delay of
 like-for-like comparison: the trial's extraction step already read the
 SDC again on the extraction (see the top's routing record), so its
 port budgets count from the register that sign-off picks. The flow
-takes the rule in ``clock_gates`` from the commit that adds this
-section, together with the dont-use list and the SDC order in the
-slice's ECO scripts. The ECO, the final
-stage and sign-off of this slice have not run yet; they run in the
-next ``make signoff``.
+takes the rule in ``clock_gates`` from commit 2a4ed3f. In ``make
+signoff`` at that commit the slice's ECO, which then also read the
+dont-use list and its SDC after the extraction, stopped in its global
+route on congestion (run record of ``make signoff``); those two ECO
+changes were taken back, and the ECO, final stage and sign-off of this
+slice had not completed when this record was written.
 

@@ -124,4 +124,7 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 60   slice clock-gate copies split   slice    route        -13.0     -20.9      -20.5     \-         0     4,137        ``csr_slice_route.rst``
      at macros (trial, before the
      ECO)
+61   ``make signoff`` at 2a4ed3f     slice    ECO          -17.9     -35.4      +9.7      GRT-0116   \-    \-           ``make_signoff.rst``
+     (stopped in the slice's ECO
+     global route)
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

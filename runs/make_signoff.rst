@@ -7,13 +7,34 @@
 Run record: make signoff from a clean checkout
 ==============================================
 
-Five runs are recorded here, the latest one first. Its top, on the
-slice of the run at e5a7025, is the layout that the project hands off.
+Six runs are recorded here, the latest one first. The top of the run
+at dc53994 (section 2), on the slice of the run at e5a7025, is the
+layout that the project hands off.
 
-1. Run at commit dc53994
+1. Run at commit 2a4ed3f (stopped in the slice's ECO)
+=====================================================
+
+The clone of section 2 was brought to commit 2a4ed3f, which splits
+clock-gate copies at macros and gave the slice's ECO the dont-use list
+and the SDC read after the extraction. ``make signoff`` started at 02:18
+UTC on 2026-12-27. The slice's tree, global route and detailed route ran
+again (0 violations). The ECO's repair made 516 new or resized cells
+(186 hold buffers), and its incremental global route then stopped::
+
+  ECO: 516 new or resized cells, 1017 new or changed nets
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+so the target failed at 04:03 on ``views-slice``. The repair without
+the barred ``HB4xp67`` cells takes larger cells into the same places;
+which of the two ECO changes caused the congestion was not separated.
+Both were taken back in the next commit, which keeps the clock-gate
+split, and ``make signoff`` was started again in the clone from the
+slice's ECO. That run had not finished when this record was written.
+
+2. Run at commit dc53994
 ========================
 
-The clone of the run at f8afe0c (section 2) was brought to commit
+The clone of the run at f8afe0c (section 3) was brought to commit
 dc53994, whose top ECO reads the dont-use list, routes the whole top
 again and reads the SDC on the extraction (run record of the top's
 routing, hold ECO with the dont-use list and a full route). ``make
@@ -70,10 +91,10 @@ behind ``wr0_wready``, whose input delay counts from a slice register
 in the flat netlist; hold is met at every corner); drop over both
 levels (fail: VSS 3.027% at slice 0 and 3.022% at slice 4).
 
-2. Run at commit f8afe0c
+3. Run at commit f8afe0c
 ========================
 
-The clone of the run at e5a7025 (section 3) was brought to commit
+The clone of the run at e5a7025 (section 4) was brought to commit
 fab7a96, which widened the top's hold ECO (run record of the top's
 routing, hold ECO with a wider margin), and ``make signoff`` was started
 at 17:43 UTC on 2026-12-26. Every stage before the ECO was skipped as
@@ -95,23 +116,23 @@ f8afe0c           19:12    ECO withdrawn at 20:14 after three route attempts; th
 ================= ======== ==================================================================
 
 With the ECO withdrawn, the final stage wrote the routed top of the run
-at e5a7025 again, so the layouts, and every figure of section 3, are
+at e5a7025 again, so the layouts, and every figure of section 4, are
 unchanged. The run ended at 21:18 (2 h 6 min from its last start, of
 which the ECO took 62 minutes and the top's sign-off about 51, set by
 DRC at 50.5).
 
 The target failed on ``flat-timing`` and ``ir-drop`` with the figures of
-section 3.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
+section 4.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
 checks passed; ``slack``, ``ir`` and ``rtl`` open). The top's whole run
 now ends ``SIGNOFF OPEN``: 27 checks passed, and ``slack`` (hold
 -4.7 ps at FF on 11 scan inputs, setup +2.7 ps at SS), ``ir`` (3.05% and
 3.33%) and ``levels`` are open on their pending rows. ``record`` passes,
 since the recorded figures were renewed from the run at e5a7025.
 
-3. Run at commit e5a7025
+4. Run at commit e5a7025
 ========================
 
-The run took place in the clone of the run at a163c43 (section 4),
+The run took place in the clone of the run at a163c43 (section 5),
 whose ``build/`` folder still held that run's slice and top. The clone
 was brought to commit a06f9c7 and ``make signoff`` was started at 13:07
 UTC on 2026-12-26: every slice stage before the views was skipped as
@@ -145,7 +166,7 @@ which DRC 47.5.
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-3.1 Slice
+4.1 Slice
 ---------
 
 The slice is the layout of the run at a163c43; only its views were
@@ -154,7 +175,7 @@ whole run ended ``SIGNOFF OPEN``: 24 checks passed, and ``slack``
 (-8.2 ps at SS on 2 endpoints), ``ir`` (0.99% and 1.19%) and ``rtl``
 (247 registers under other names) are open on their pending rows.
 
-3.2 Top
+4.2 Top
 -------
 
 The table compares the top with the one of the run at a163c43.
@@ -187,7 +208,7 @@ coverage, mutants and gatesim pass. The recorded figures were renewed
 from this run afterwards (``signoff run signoff/csr_top.toml --only
 exceptions,power,slack,placement --record``).
 
-3.3 Own checks
+4.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -209,7 +230,7 @@ scan shift              pass         slice 5 of 5 chains, top 41 of 41 chains (5
 four-state reset        pass         no control output unknown
 ======================= ============ ==============================================================
 
-3.4 Outcome
+4.4 Outcome
 -----------
 
 The two flat misses that this run was aimed at are gone: the spine's
@@ -223,7 +244,7 @@ registers now sit later; and the insertion delay (608.09 against
 hand-off. ``runs/csr_top_final.png`` is drawn from it (``make
 picture-final-top`` in the clone).
 
-4. Run at commit a163c43
+5. Run at commit a163c43
 ========================
 
 A fresh clone of commit 32387e0 was made on 2026-12-26 with an empty
@@ -244,7 +265,7 @@ none of them an input of a build stage. The clone has no
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-4.1 Slice
+5.1 Slice
 ---------
 
 The slice's whole run ended ``SIGNOFF OPEN``: 23 checks passed, and
@@ -270,7 +291,7 @@ were recorded from this slice afterwards (``signoff run
 signoff/csr_slice.toml --only exceptions,power,slack,placement
 --record``).
 
-4.2 Top
+5.2 Top
 -------
 
 The top was built on the new grid (M8 and M9 mesh 2.0 um, M7 straps at
@@ -301,7 +322,7 @@ mutants (90.0% and 100%) and gatesim pass. The top has 40,108 cells
 after synthesis, 54,321 placed cells and 9,255.3 um2 of cell area. Its
 pending rows and recorded figures were brought to this layout afterwards.
 
-4.3 Own checks
+5.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -337,7 +358,7 @@ The slice's own tree reaches its latest register 293.1 ps after its
 250 ps share of the insertion budget; that miss is listed as
 ``slice_insertion``.
 
-4.4 Outcome
+5.4 Outcome
 -----------
 
 The slice and the top of this run were the hand-off layouts until the
@@ -349,7 +370,7 @@ picture-final-slice`` and ``make picture-final-top`` in the clone). Against the 
 gained the slew and clock slew limits and 1 point of drop at each rail,
 and lost 44 ps of flat setup and 8 ps of insertion delay.
 
-5. Earlier run at commit b153cc3
+6. Earlier run at commit b153cc3
 ================================
 
 ``make signoff`` was started in a fresh clone of commit b153cc3, with an

@@ -5,12 +5,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 load_design $::env(ECO_INPUT) 5_route.sdc
-
-# The SDC is read on the extraction, so that its port budgets count from
-# the register that sign-off picks
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_NAME).spef
-}
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
@@ -53,9 +47,7 @@ foreach net [$block getNets] {
 
 # Nets that the repair leaves alone keep the parasitics extracted by
 # eco_extract.tcl; the nets it changes are estimated from their global
-# routes. The flow's dont-use list is read first, since without it the
-# hold repair takes HB4xp67 delay cells, which the list bars.
-set_dont_use $::env(DONT_USE_CELLS)
+# routes
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing

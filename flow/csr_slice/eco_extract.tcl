@@ -18,10 +18,4 @@ write_spef $::env(OBJECTS_DIR)/$::env(ECO_NAME).spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_NAME).spef
 }
-
-# Port budgets are counted again on the extraction, as in sign-off
-read_sdc $::env(SLICE_SDC)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_NAME).spef
-}
 stage_report $::env(REPORTS_DIR)/$::env(ECO_NAME)_input.rpt "$::env(ECO_INPUT), extracted parasitics" {clk ring_clk}

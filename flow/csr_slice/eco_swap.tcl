@@ -5,12 +5,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 load_design $::env(ECO_INPUT) 5_route.sdc
-
-# The SDC is read on the extraction, so that its port budgets count from
-# the register that sign-off picks
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_NAME).spef
-}
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]

@@ -12,12 +12,14 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 top was built by `make signoff` at commit dc53994, on the slice that the
 same clone built at commit a163c43 (inputs of the same content) and whose
 views it renewed at e5a7025 (run record `runs/make_signoff.rst`). One
-later commit changes the flow: clock-gate copies are split at macros,
-which took the slice's latest register from 293.6 to 275.1 ps in a
-routed trial, and the slice's ECO reads the dont-use list and its SDC
-after the extraction. `make signoff` has not yet run on that commit, so
-`make` at the newest commit builds a slice and top that differ from the
-hand-off layouts. Other later commits change records, documents and
+later change to the flow is kept: clock-gate copies are split at
+macros, which took the slice's latest register from 293.6 to 275.1 ps
+in a routed trial. `make signoff` at commit 2a4ed3f, which also gave the
+slice's ECO the dont-use list and the SDC read after the extraction,
+stopped in that ECO's global route on congestion (GRT-0116); those two
+ECO changes were taken back, and `make signoff` on the newest flow had
+not finished when this was written. So `make` at the newest commit
+builds a slice and top that differ from the hand-off layouts. Other later commits change records, documents and
 `signoff/pending` only. The
 slice's whole `signoff run` ends `SIGNOFF OPEN`: 24 checks pass, and it
 misses setup by 8.2 ps on two endpoints, static drop over its share and
