@@ -125,8 +125,8 @@ drop over both levels and the top's sign-off, whose `slack` check failed
 only on a pending row left from the earlier layout. With that row
 removed (commit 1ebb109), the top's whole run ends `SIGNOFF OPEN`: 28
 checks pass, and `ir` and `levels` are open.
-`make ci` passed on commit 2a4ed3f in a clean clone with an empty HOME
-(12 min 54 s).
+`make ci` passed on commit cfcb4e6 in a clean clone with an empty HOME
+(14 min 9 s).
 
 ## RTL freeze
 
