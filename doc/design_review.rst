@@ -130,11 +130,10 @@ fix and the run that must pass before the row is closed.
      - The top's registers hang from leaf trees balanced to the slice
        flops, so both levels have one mean arrival.
      - flat timing script (skew at each corner, boundary paths)
-     - open: the flat timing script reads 227.28 ps of skew at SS,
-       170.13 ps at FF and 189.23 ps at TT on the layouts of ``make
-       signoff`` at commit dc53994 (210.71 ps at SS on the top's fourth
-       layout); the slice's own tree spans 124 ps at SS (run records of
-       ``make signoff`` and of flat timing)
+     - open: the flat timing script reads 211.5 ps of skew at SS,
+       160.3 ps at FF and 179.0 ps at TT on the layouts of ``make
+       signoff`` at commit cfcb4e6; the slice's own tree spans 111.3 ps
+       at SS (run records of ``make signoff`` and of flat timing)
    * - R11
      - With the root at the west end, the trunk to slice 3 is about 627 um.
        The top needs at least 374 ps, and the total is about 604 ps, or
@@ -145,10 +144,10 @@ fix and the run that must pass before the row is closed.
        300 um, and a split of 250 ps top, 250 ps slice and 100 ps held back.
      - flat timing script (insertion from the top pin to each slice flop,
        each corner)
-     - open: the flat timing script reads 608.29 ps at SS, 427.99 ps at
-       FF and 494.20 ps at TT on the layouts of ``make signoff`` at
-       commit dc53994; the top's fourth layout had met it at 597.21 ps
-       (run records of flat timing and of ``make signoff``)
+     - closed: the flat timing script reads 599.0 ps at SS, 422.1 ps at
+       FF and 487.3 ps at TT on the layouts of ``make signoff`` at
+       commit cfcb4e6, with 1.0 ps to spare at SS (run records of flat
+       timing and of ``make signoff``)
    * - R12
      - Liberty already gives each macro clock pin 2.69 mW. Adding the full
        stated figures on top analyses a slice at about 73 mW instead of
@@ -158,12 +157,12 @@ fix and the run that must pass before the row is closed.
        computes the drop on the specification's basis.
      - ``signoff`` ir at both levels, project IR script at 1.25 times full
        load
-     - open: on the layouts of ``make signoff`` at commit dc53994,
-       sign-off ir reads 0.99% and 1.19% in the slice against 0.5%, and
-       3.05% and 3.33% in the top against 1.9% with the bumps as
-       sources; the project's script reads 2.840% on VDD and 3.027% on
-       VSS over both levels against 3% (run records of the static drop
-       and of ``make signoff``)
+     - open: on the layouts of ``make signoff`` at commit cfcb4e6,
+       sign-off ir reads 0.898% and 1.096% in the slice against 0.5%,
+       and 3.05% and 3.32% in the top against 1.9% with the bumps as
+       sources; the project's script passes with 2.725% on VDD and
+       2.912% on VSS over both levels against 3% (run records of the
+       static drop and of ``make signoff``)
    * - S1
      - At power-up a write port starts from a random state with a valid
        high and can complete that handshake as a false transfer.

@@ -371,6 +371,66 @@ takes the rule in ``clock_gates`` from commit 2a4ed3f. In ``make
 signoff`` at that commit the slice's ECO, which then also read the
 dont-use list and its SDC after the extraction, stopped in its global
 route on congestion (run record of ``make signoff``); those two ECO
-changes were taken back, and the ECO, final stage and sign-off of this
-slice had not completed when this record was written.
+changes were taken back. Section 11 gives this slice's ECO and sign-off
+in ``make signoff`` at the next commit.
 
+11. Setup at degree-counter bank 0 through the ECO
+===================================================
+
+``make signoff`` at commit cfcb4e6 took the slice of section 10 through
+its ECO with the ECO scripts of commit dc53994. The repair made 470 new
+or resized cells on 938 nets and the route reached 0 violations in
+seven passes. The swap pass then read::
+
+  ECO swap start: setup -45.1 ps at slow, hold 0.6 ps at fast
+  ECO swap end: 106 threshold swaps, setup -13.9 ps at slow, hold 0.6 ps at fast
+
+The final report gives the slice's clock latency at SS as 163.0 to
+274.3 ps (111.3 ps of skew), against 170.0 to 293.6 ps at the same step
+of the slice of commit a163c43. The slice's whole sign-off read the
+same -13.9 ps on three endpoints,
+all from the read data of degree-counter bank 0 into
+``u_degree_counter.read_forward_value[31]``, ``write_value[31]`` and
+``read_forward_value[29]``. The path was timed in OpenSTA at SS on the
+routed slice before the ECO (the ECO's own extraction) and on the final
+slice (the views' slow extraction). The table gives its parts.
+
+=================================== ============== ==============
+figure (SS)                         before the ECO final
+=================================== ============== ==============
+RAM clock pin                       243.7 ps       241.2 ps
+RAM clock to ``rd_out[33]``         239.8 ps       239.8 ps
+data arrival at the register        1,165.8 ps     1,180.8 ps
+register clock pin (next edge)      1,217.8 ps     1,213.0 ps
+slack                               +6.0 ps        -13.9 ps
+=================================== ============== ==============
+
+The data path is 16 SLVT gates: the bank and half selects, the
+forwarding select, the increment and the forwarding priority, with the
+increment's carry as a chain of OR gates. After the ECO's full route
+these gates take 699.8 ps against 682.3 ps, a few ps more at most of
+them, and the capturing register's branch is 4.8 ps earlier. Synthesis sees a macro output arrive at the
+clock edge, as a flop's would, and does not see the RAM's 240 ps clock
+to output, so it maps this cone for area.
+
+A useful-skew step was tried in a copy of the ECO: each register that a
+macro read path misses, and whose own outputs keep 60 ps, gets its
+clock through one ``BUFx2_ASAP7_75t_L``. At the ECO's start it picked
+``read_forward_value[31]`` (+6.0 ps) and ``write_value[31]`` (+12.4 ps).
+On the final slice the buffer adds 27.0 to 28.8 ps at SS, with the new
+net estimated from placement. Inside the ECO the step did not run to
+the end. ``insert_buffer`` stopped in its legalization (SIGFPE in the
+detailed placer) once the incremental global route had started. A
+buffer inserted before that start got no global route (EST-0005). One
+made in the database after the start left the resizer's parasitics
+inconsistent (EST-0104), and ending and starting the incremental route
+again broke another net's route tree (RSZ-0074). The step is not in the
+flow.
+
+ABC maps this cone the same way whatever its delay target: the slice
+synthesized with ``SYNTH_PERIOD_PS`` at 700 instead of 1000 gave a
+netlist identical to the byte (24,443 cells). Its script restructures by
+logic levels and sizes by the target, and sees the RAM's data at the
+clock edge in both. Setting the skew after the clock tree, ahead of the
+timing repair, or a carry structure that synthesis keeps, are the
+remedies left.

@@ -475,6 +475,30 @@ reads -2.5 ps of setup at SS against sign-off's +5.0 ps. Its hook
 SDC, as the ECO did before, which would explain the gap; this was not
 checked further.
 
+In ``make signoff`` at commit cfcb4e6 the top was built again on the
+slice's new views. Before its ECO the extracted top read +7.7 ps of
+setup at SS and -15.1 ps of hold at FF; the ECO found 870 hold
+endpoints, inserted 550 hold buffers (1,136 new or resized cells in
+all), routed the whole top again to 0 violations, and sign-off then
+read the figures below.
+
+=============================== ================ ================
+figure                          dc53994          cfcb4e6
+=============================== ================ ================
+cells (no taps, fill)           56,211           56,852
+cell area                       9,503.5 um2      9,542.7 um2
+``HB4xp67`` cells               0                0
+setup at SS                     +5.0 ps          +2.0 ps
+hold at FF                      +5.3 ps          +7.0 ps
+flat hold at FF                 +0.80 ps         +0.6 ps
+=============================== ================ ================
+
+The worst setup path is now the input ``wr0_bvalid`` into
+``u_write_port_0.outstanding[4]``, and the worst hold path runs from
+``gen_drain[1].gen_stage.u_stage.own_head[77]`` to
+``u_write_port_0.link_second[133]``. The final stage report read
+-2.1 ps of setup at SS against sign-off's +2.0 ps.
+
 Lockup latch nets during placement
 ==================================
 

@@ -298,3 +298,34 @@ input). Setup still misses only at ``wr0_wready`` into
 ``_61336__clone_31/ENA``. Skew and insertion moved by less than 0.5 ps,
 since the repair works on data paths and the clock nets were only
 routed again.
+
+Layout of make signoff at cfcb4e6
+=================================
+
+The slice of this run has its clock-gate copies split at macros (run
+record of the slice's routing, section 10), and the top was built again
+on its views, hold ECO included. The script on that layout, in ``make
+signoff``:
+
+============================== ============ ============
+figure                         dc53994      cfcb4e6
+============================== ============ ============
+skew at SS / FF / TT (ps)      227.28 /     211.5 /
+                               170.13 /     160.3 /
+                               189.23       179.0
+insertion at SS (ps)           608.29       599.0
+setup, worst at SS (ps)        -35.63       -34.3
+hold, worst at FF (ps)         +0.76        +0.6
+hold, slice to top at FF (ps)  +7.37        +2.5
+hold, top to slice at FF (ps)  +7.08        +3.8
+============================== ============ ============
+
+The insertion delay now meets 600 ps at every corner. The latest
+register is ``u_slice_0/in_valid_q`` at 599.0 ps at SS, and the earliest
+is a drain-chain register of the top at 387.5 ps, so skew misses by
+111.5 ps. The slice's own span (111.3 ps) is nearly the whole limit.
+Setup misses at SS only from the input ``wr0_bvalid`` into
+``u_write_port_0.outstanding[4]``, where the top's own sign-off reads
++2.0 ps, for the same reason as before: the port's input delay counts
+from a slice register in the flat netlist. Hold is met at every corner
+and in both modes.

@@ -127,4 +127,14 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 61   ``make signoff`` at 2a4ed3f     slice    ECO          -17.9     -35.4      +9.7      GRT-0116   \-    \-           ``make_signoff.rst``
      (stopped in the slice's ECO
      global route)
+62   ``make signoff`` at cfcb4e6:    slice    sign-off     -13.9     -24.0      +0.6      \-         0     4,185        ``make_signoff.rst``,
+     clock-gate copies split at                                                                                         ``csr_slice_route.rst``
+     macros, ECO of dc53994
+63   ``make signoff`` at cfcb4e6     top      sign-off     +2.0      0          +7.0      0          0     9,543        ``make_signoff.rst``
+64   flat timing, power ratios and   both     sign-off     -34.3     \-         +0.6      \-         \-    \-           ``flat_timing.rst``,
+     static drop, ``make signoff``                                                                                      ``power_ratios.rst``,
+     at cfcb4e6                                                                                                         ``ir_drop.rst``
+65   useful skew at a macro read     slice    ECO          \-        \-         \-        \-         \-    \-           ``csr_slice_route.rst``
+     path in the ECO (trial, did
+     not run to the end)
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -175,3 +175,34 @@ trial keeps them 0.544 um wide and halves their pitch, with the mesh at
 the third layout). It reads 2.618% on VDD (slice 6) and 2.613% on VSS
 (slice 0) over both levels. That grid went into the top's flow; its
 layout is recorded in the run record of ``make signoff``.
+
+Layouts of make signoff at cfcb4e6
+==================================
+
+The script ran in ``make signoff`` at commit cfcb4e6 on that run's slice
+and top, with the power of their whole sign-off runs:
+
+.. code-block:: text
+
+   ir_drop: slice: 30.176 mW set (cells x 1.25 8.376 mW, macros 21.800 mW, slices 0.000 mW),
+            disabled macros: u_renumber.u_map.u_ram
+   ir_drop: top: 274.301 mW set (cells x 1.25 32.890 mW, macros 0.000 mW, slices 241.411 mW)
+   IR PASS: drop at most 3.0% of 0.7 V on both rails over both levels
+
+The table gives the worst slice of each rail.
+
+====== ======= ================ ============ =========== =========
+rail   slice   top at its pins  slice alone  both levels limit
+====== ======= ================ ============ =========== =========
+VDD    6       1.603%           1.123%       2.725%      3%
+VSS    0       1.542%           1.370%       2.912%      3%
+====== ======= ================ ============ =========== =========
+
+The drop over both levels now meets 3% on both rails. The top's part is
+within 0.01 points of the run at dc53994, and the slice's own drop fell
+from 1.233% and 1.482% to 1.123% and 1.370%. The slice was placed and
+routed again with its clock-gate copies split at macros; which change in
+its layout lowered the drop was not analysed. The sign-off
+``ir`` checks still miss their shares of the budget at both levels
+(slice 0.898% and 1.096% against 0.5%, top 3.05% and 3.32% against
+1.9%), and those rows stay in ``signoff/pending``.

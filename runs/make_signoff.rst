@@ -7,14 +7,92 @@
 Run record: make signoff from a clean checkout
 ==============================================
 
-Six runs are recorded here, the latest one first. The top of the run
-at dc53994 (section 2), on the slice of the run at e5a7025, is the
-layout that the project hands off.
+Seven runs are recorded here, the latest one first. The slice and top
+of the run at cfcb4e6 (section 1) are the layouts that the project
+hands off.
 
-1. Run at commit 2a4ed3f (stopped in the slice's ECO)
+1. Run at commit cfcb4e6
+========================
+
+The clone of section 2 was brought to commit cfcb4e6, whose slice ECO
+scripts are those of commit dc53994 again, and ``make signoff`` was
+started at 04:04 UTC on 2026-12-27. Every slice stage before the ECO was
+skipped as unchanged in content, so the slice is the routed trial
+layout with clock-gate copies split at macros (run record of the
+slice's routing, section 10). The run was cut at 05:46, while the top's
+global route was under way, and started again in the same clone at
+05:46 with every finished stage skipped. It ended at 09:04.
+
+=================================== ============== ==========================
+stage                               minutes        result
+=================================== ============== ==========================
+slice ECO (repair, route, swaps)    45             0 violations, -13.9 ps at SS
+slice final stage and views         6
+top synthesis to clock tree         25
+top global route                    32             0 overflow
+top detailed route                  41             0 violations
+top hold ECO                        45             1,136 cells, 0 violations
+top final stage and views           17
+top sign-off, beside own checks     55             DRC 55 minutes
+drop over both levels               7              pass
+=================================== ============== ==========================
+
+The slice's whole run, made twice in this run (beside each start of the
+top's build), ended ``SIGNOFF OPEN`` with 24 checks passed, and
+``slack`` (-13.9 ps at SS on three endpoints from degree-counter bank
+0), ``ir`` (0.898% and 1.096%) and ``rtl`` open. The top's whole run
+ended ``SIGNOFF FAIL`` with 27 checks passed, ``ir`` and ``levels`` open,
+and ``record`` failed on one recorded count::
+
+  FAIL  record       23 of 24 items passed, 0 s
+          fail excepted_endpoints: 4738, recorded as 4740 (within 0.02)
+
+The recorded figures of both levels in ``runs/signoff.csv`` were renewed
+from these layouts (``--only exceptions,power,slack,placement
+--record``), and the top's whole run was started again in the same
+clone (``--out build/signoff/csr_top.rerun``) at 09:26. That run did
+not finish, because the machine that held the clone was replaced before
+its end, and its verdict is not known. The renewed recorded counts of
+the top have therefore not been read back by a whole run.
+
+The table compares the layouts with those of the run at dc53994.
+
+=================================== ================== ==================
+figure                              dc53994            cfcb4e6
+=================================== ================== ==================
+slice cells (no taps, fill)         28,052             27,775
+slice setup at SS (sign-off)        -8.2 ps            -13.9 ps
+slice hold at FF (sign-off)         +0.8 ps            +0.6 ps
+slice clock latency at SS           170.0 to 293.6 ps  163.0 to 274.3 ps
+top cells (no taps, fill)           56,211             56,852
+top cell area                       9,503.5 um2        9,542.7 um2
+top setup at SS (sign-off)          +5.0 ps            +2.0 ps
+top hold at FF (sign-off)           +5.3 ps            +7.0 ps
+flat setup at SS                    -35.63 ps          -34.3 ps
+flat hold at FF                     +0.76 ps           +0.6 ps
+skew over both levels, SS           227.28 ps          211.5 ps
+insertion delay, SS                 608.29 ps          599.0 ps
+drop over both levels, VDD / VSS    2.840% / 3.027%    2.725% / 2.912%
+idle and two-slice power ratios     7.5% / 32.6%       7.6% / 32.7%
+=================================== ================== ==================
+
+The own checks gave: gated flops 98.9% and 97.7%, SLVT 6.7% and 3.2%
+(pass); power ratios 7.6% idle (5.972 mW) and 32.7% two slices (25.778
+mW) of the full-load 78.922 mW (pass); scan shift 5 of 5 and 41 of 41
+chains (pass); four-state reset (pass); the drop over both levels
+(pass, worst VSS 2.912% at slice 0); flat timing (fail). Flat timing
+now meets the insertion limit at every corner (599.0 ps at SS, at
+``u_slice_0/in_valid_q``) and hold everywhere (+0.6 ps at FF inside
+slice 1). It misses skew (211.5, 160.3 and 179.0 ps at SS, FF and TT)
+and setup at SS by 34.3 ps from the input ``wr0_bvalid`` into
+``u_write_port_0.outstanding[4]``, the endpoint where the top's own
+sign-off reads its worst setup, +2.0 ps. The target failed on
+``flat-timing`` and ``signoff-top``.
+
+2. Run at commit 2a4ed3f (stopped in the slice's ECO)
 =====================================================
 
-The clone of section 2 was brought to commit 2a4ed3f, which splits
+The clone of section 3 was brought to commit 2a4ed3f, which splits
 clock-gate copies at macros and gave the slice's ECO the dont-use list
 and the SDC read after the extraction. ``make signoff`` started at 02:18
 UTC on 2026-12-27. The slice's tree, global route and detailed route ran
@@ -31,10 +109,10 @@ Both were taken back in the next commit, which keeps the clock-gate
 split, and ``make signoff`` was started again in the clone from the
 slice's ECO. That run had not finished when this record was written.
 
-2. Run at commit dc53994
+3. Run at commit dc53994
 ========================
 
-The clone of the run at f8afe0c (section 3) was brought to commit
+The clone of the run at f8afe0c (section 4) was brought to commit
 dc53994, whose top ECO reads the dont-use list, routes the whole top
 again and reads the SDC on the extraction (run record of the top's
 routing, hold ECO with the dont-use list and a full route). ``make
@@ -91,10 +169,10 @@ behind ``wr0_wready``, whose input delay counts from a slice register
 in the flat netlist; hold is met at every corner); drop over both
 levels (fail: VSS 3.027% at slice 0 and 3.022% at slice 4).
 
-3. Run at commit f8afe0c
+4. Run at commit f8afe0c
 ========================
 
-The clone of the run at e5a7025 (section 4) was brought to commit
+The clone of the run at e5a7025 (section 5) was brought to commit
 fab7a96, which widened the top's hold ECO (run record of the top's
 routing, hold ECO with a wider margin), and ``make signoff`` was started
 at 17:43 UTC on 2026-12-26. Every stage before the ECO was skipped as
@@ -116,23 +194,23 @@ f8afe0c           19:12    ECO withdrawn at 20:14 after three route attempts; th
 ================= ======== ==================================================================
 
 With the ECO withdrawn, the final stage wrote the routed top of the run
-at e5a7025 again, so the layouts, and every figure of section 4, are
+at e5a7025 again, so the layouts, and every figure of section 5, are
 unchanged. The run ended at 21:18 (2 h 6 min from its last start, of
 which the ECO took 62 minutes and the top's sign-off about 51, set by
 DRC at 50.5).
 
 The target failed on ``flat-timing`` and ``ir-drop`` with the figures of
-section 4.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
+section 5.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
 checks passed; ``slack``, ``ir`` and ``rtl`` open). The top's whole run
 now ends ``SIGNOFF OPEN``: 27 checks passed, and ``slack`` (hold
 -4.7 ps at FF on 11 scan inputs, setup +2.7 ps at SS), ``ir`` (3.05% and
 3.33%) and ``levels`` are open on their pending rows. ``record`` passes,
 since the recorded figures were renewed from the run at e5a7025.
 
-4. Run at commit e5a7025
+5. Run at commit e5a7025
 ========================
 
-The run took place in the clone of the run at a163c43 (section 5),
+The run took place in the clone of the run at a163c43 (section 6),
 whose ``build/`` folder still held that run's slice and top. The clone
 was brought to commit a06f9c7 and ``make signoff`` was started at 13:07
 UTC on 2026-12-26: every slice stage before the views was skipped as
@@ -166,7 +244,7 @@ which DRC 47.5.
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-4.1 Slice
+5.1 Slice
 ---------
 
 The slice is the layout of the run at a163c43; only its views were
@@ -175,7 +253,7 @@ whole run ended ``SIGNOFF OPEN``: 24 checks passed, and ``slack``
 (-8.2 ps at SS on 2 endpoints), ``ir`` (0.99% and 1.19%) and ``rtl``
 (247 registers under other names) are open on their pending rows.
 
-4.2 Top
+5.2 Top
 -------
 
 The table compares the top with the one of the run at a163c43.
@@ -208,7 +286,7 @@ coverage, mutants and gatesim pass. The recorded figures were renewed
 from this run afterwards (``signoff run signoff/csr_top.toml --only
 exceptions,power,slack,placement --record``).
 
-4.3 Own checks
+5.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -230,7 +308,7 @@ scan shift              pass         slice 5 of 5 chains, top 41 of 41 chains (5
 four-state reset        pass         no control output unknown
 ======================= ============ ==============================================================
 
-4.4 Outcome
+5.4 Outcome
 -----------
 
 The two flat misses that this run was aimed at are gone: the spine's
@@ -244,7 +322,7 @@ registers now sit later; and the insertion delay (608.09 against
 hand-off. ``runs/csr_top_final.png`` is drawn from it (``make
 picture-final-top`` in the clone).
 
-5. Run at commit a163c43
+6. Run at commit a163c43
 ========================
 
 A fresh clone of commit 32387e0 was made on 2026-12-26 with an empty
@@ -265,7 +343,7 @@ none of them an input of a build stage. The clone has no
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-5.1 Slice
+6.1 Slice
 ---------
 
 The slice's whole run ended ``SIGNOFF OPEN``: 23 checks passed, and
@@ -291,7 +369,7 @@ were recorded from this slice afterwards (``signoff run
 signoff/csr_slice.toml --only exceptions,power,slack,placement
 --record``).
 
-5.2 Top
+6.2 Top
 -------
 
 The top was built on the new grid (M8 and M9 mesh 2.0 um, M7 straps at
@@ -322,7 +400,7 @@ mutants (90.0% and 100%) and gatesim pass. The top has 40,108 cells
 after synthesis, 54,321 placed cells and 9,255.3 um2 of cell area. Its
 pending rows and recorded figures were brought to this layout afterwards.
 
-5.3 Own checks
+6.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -358,7 +436,7 @@ The slice's own tree reaches its latest register 293.1 ps after its
 250 ps share of the insertion budget; that miss is listed as
 ``slice_insertion``.
 
-5.4 Outcome
+6.4 Outcome
 -----------
 
 The slice and the top of this run were the hand-off layouts until the
@@ -370,7 +448,7 @@ picture-final-slice`` and ``make picture-final-top`` in the clone). Against the 
 gained the slew and clock slew limits and 1 point of drop at each rail,
 and lost 44 ps of flat setup and 8 ps of insertion delay.
 
-6. Earlier run at commit b153cc3
+7. Earlier run at commit b153cc3
 ================================
 
 ``make signoff`` was started in a fresh clone of commit b153cc3, with an

@@ -119,3 +119,17 @@ two_slice    4737.5 to 5248.5      25.852           85.407       0.326   0.40
 Both ratios are met. The idle figure is 0.021 mW below that of the run
 at a163c43, so the 163 balance buffers that ``ring_clk`` now carries do
 not raise it measurably.
+
+On the layouts of ``make signoff`` at commit cfcb4e6 (the slice with its
+clock-gate copies split at macros, the top rebuilt on its views;
+``build/own/power_ratios`` of that clone):
+
+============ ===================== ================ ============ ======= =======
+run          window (ns)           cells (mW)       macros (mW)  ratio   limit
+============ ===================== ================ ============ ======= =======
+workload     15047.5 to 15558.5    78.922           310.699      1.000   \-
+idle         1159.9 to 4159.8      5.972            10.312       0.076   0.15
+two_slice    4737.5 to 5248.5      25.778           85.407       0.327   0.40
+============ ===================== ================ ============ ======= =======
+
+Both ratios are met.

@@ -8,16 +8,16 @@ csr_slice,bench_pass1_edges_per_kcycle,8000
 csr_slice,bench_pass2_edges_per_kcycle,8000
 csr_slice,bench_two_slice_end_ns,5248.5
 csr_slice,bench_two_slice_start_ns,4737.5
-csr_slice,cell_area_um2,4217.45
+csr_slice,cell_area_um2,4184.87
 csr_slice,core_area_um2,16826
 csr_slice,die_area_um2,17988.7
 csr_slice,excepted_endpoints,3560
 csr_slice,exceptions,12
-csr_slice,hold_slack_ns,0.000761
+csr_slice,hold_slack_ns,0.000586
 csr_slice,max_delays_ns,1
 csr_slice,period_ns,1
-csr_slice,power_mw,51.6083
-csr_slice,setup_slack_ns,-0.00816
+csr_slice,power_mw,51.5585
+csr_slice,setup_slack_ns,-0.013879
 csr_slice,synth_cells,24546
 csr_slice,timed_endpoints,25722
 csr_slice,wire_length_um,239542
@@ -30,16 +30,16 @@ csr_top,bench_pass1_edges_per_kcycle,8000
 csr_top,bench_pass2_edges_per_kcycle,8000
 csr_top,bench_two_slice_end_ns,5248.5
 csr_top,bench_two_slice_start_ns,4737.5
-csr_top,cell_area_um2,9503.52
+csr_top,cell_area_um2,9542.7
 csr_top,core_area_um2,210569
 csr_top,die_area_um2,214912
-csr_top,excepted_endpoints,4740
+csr_top,excepted_endpoints,4738
 csr_top,exceptions,18
-csr_top,hold_slack_ns,0.00532
+csr_top,hold_slack_ns,0.007028
 csr_top,max_delays_ns,6
 csr_top,period_ns,1
-csr_top,power_mw,439.185
-csr_top,setup_slack_ns,0.005001
+csr_top,power_mw,438.78
+csr_top,setup_slack_ns,0.002015
 csr_top,synth_cells,40027
 csr_top,timed_endpoints,60664
 csr_top,wire_length_um,969065

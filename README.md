@@ -9,28 +9,20 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 (`csr_top`), in ASAP7 at 1.0 GHz.
 
 **The design is not signed off.** Both levels are at GDS. The hand-off
-top was built by `make signoff` at commit dc53994, on the slice that the
-same clone built at commit a163c43 (inputs of the same content) and whose
-views it renewed at e5a7025 (run record `runs/make_signoff.rst`). One
-later change to the flow is kept: clock-gate copies are split at
-macros, which took the slice's latest register from 293.6 to 275.1 ps
-in a routed trial. `make signoff` at commit 2a4ed3f, which also gave the
-slice's ECO the dont-use list and the SDC read after the extraction,
-stopped in that ECO's global route on congestion (GRT-0116); those two
-ECO changes were taken back, and `make signoff` on the newest flow had
-not finished when this was written. So `make` at the newest commit
-builds a slice and top that differ from the hand-off layouts. Other later commits change records, documents and
-`signoff/pending` only. The
-slice's whole `signoff run` ends `SIGNOFF OPEN`: 24 checks pass, and it
-misses setup by 8.2 ps on two endpoints, static drop over its share and
-the RTL match of the renumber unit's renamed registers. The top meets
-setup (+5.0 ps) and hold (+5.3 ps) since its hold ECO, together with
-slew, clock slew, DRC, LVS, `equiv`, `rtl` and the power ratios; it
-misses its static drop share, and it holds the slice cell with the
-slice's open items. Over both levels, skew, insertion delay, flat setup
-at one input and the drop on VSS miss; flat hold is met. All are listed
-in `signoff/pending` and below. The RTL is frozen at commit 7bc3732;
-three top-level changes since then are listed under RTL freeze.
+slice and top were built by `make signoff` at commit cfcb4e6 (run record
+`runs/make_signoff.rst`), and later commits change records, documents
+and `signoff/pending` only. The slice's whole `signoff run` ends
+`SIGNOFF OPEN`: 24 checks pass, and it misses setup by 13.9 ps on three
+endpoints, static drop over its share and the RTL match of the renumber
+unit's renamed registers. The top meets setup (+2.0 ps) and hold
+(+7.0 ps) after its hold ECO, together with slew, clock slew, DRC, LVS,
+`equiv`, `rtl` and the power ratios; it misses its static drop share,
+and it holds the slice cell with the slice's open items. Over both
+levels, insertion delay, flat hold and the drop on the specification's
+basis are met; skew and flat setup at one input miss. All misses are
+listed in `signoff/pending` and below. The RTL is frozen at commit
+7bc3732; three top-level changes since then are listed under RTL
+freeze.
 
 ![Routed top: two rows of four slices about the spine, top-level wiring shown](runs/csr_top_final.png)
 
@@ -38,10 +30,9 @@ three top-level changes since then are listed under RTL freeze.
 
 The table compares each target of the specification with the latest
 measured figure and names the run that gave it. Layout figures come from
-the run of `make signoff` at commit dc53994 (2026-12-27), which rebuilt
-the top from its hold ECO on in the clone where the slice had been built
-at commit a163c43 and its views renewed at e5a7025; the RTL figures from
-the same runs' sign-off. The run records are in `runs/`.
+the run of `make signoff` at commit cfcb4e6 (2026-12-27) and the
+sign-off runs on its layouts; the RTL figures from the same runs'
+sign-off. The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -53,20 +44,20 @@ the same runs' sign-off. The run records are in `runs/`.
 | gate-level runs | pass from random and all-ones starts | 14 of 14 at each level | whole `signoff run`, each level |
 | top size | plan 17,000 cells, ceiling 34,000 x 1.5 | 40,108 cells after synthesis | whole `signoff run`, top |
 | flops behind a clock gate | at least 95% each level | slice 98.9%, top 97.7% | `scripts/check_cells.py` on the final netlists |
-| SLVT share | at most 28% each level | slice 6.6%, top 3.3% | `scripts/check_cells.py` on the final netlists |
-| slice setup | no negative slack | -8.2 ps at SS (2 endpoints) | whole `signoff run`, slice |
-| slice hold | no negative slack | +0.8 ps at FF | whole `signoff run`, slice |
-| top setup | no negative slack | +5.0 ps at SS | whole `signoff run`, top |
-| top hold | no negative slack | +5.3 ps at FF | whole `signoff run`, top |
+| SLVT share | at most 28% each level | slice 6.7%, top 3.2% | `scripts/check_cells.py` on the final netlists |
+| slice setup | no negative slack | -13.9 ps at SS (3 endpoints) | whole `signoff run`, slice |
+| slice hold | no negative slack | +0.6 ps at FF | whole `signoff run`, slice |
+| top setup | no negative slack | +2.0 ps at SS | whole `signoff run`, top |
+| top hold | no negative slack | +7.0 ps at FF | whole `signoff run`, top |
 | top slew and clock slew | 0.32 ns (slice inputs 0.2 ns), 60 ps | met | whole `signoff run`, top |
 | top global route | no overflow | 0 overflow | `make groute-top` in `make signoff` |
-| clock skew, both levels | at most 100 ps | 227.28 ps SS, 170.13 ps FF, 189.23 ps TT | `scripts/flat_timing.py` |
-| insertion to slice flops | at most 600 ps | 608.29 ps SS, 427.99 ps FF, 494.20 ps TT | `scripts/flat_timing.py` |
-| flat setup and hold | no negative slack | setup -35.63 ps SS (input `wr0_wready` into a top clock gate's enable), hold +0.76 ps FF; across the boundary, setup +94.36 ps SS and hold +7.08 ps FF into the slices, +7.37 ps FF out of them | `scripts/flat_timing.py` |
+| clock skew, both levels | at most 100 ps | 211.5 ps SS, 160.3 ps FF, 179.0 ps TT | `scripts/flat_timing.py` |
+| insertion to slice flops | at most 600 ps | 599.0 ps SS, 422.1 ps FF, 487.3 ps TT | `scripts/flat_timing.py` |
+| flat setup and hold | no negative slack | setup -34.3 ps SS (input `wr0_bvalid` into a write-port counter), hold +0.6 ps FF; across the boundary, setup +58.9 ps SS and hold +3.8 ps FF into the slices, +2.5 ps FF out of them | `scripts/flat_timing.py` |
 | DRC and LVS | clean | clean at both levels | whole `signoff run`, each level |
-| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.99% VDD, 1.19% VSS; top 3.05% VDD, 3.33% VSS | whole `signoff run`, each level |
-| static IR drop over both levels | 3% at 1.25 x full load | 2.840% VDD, 3.027% VSS | `scripts/ir_drop.tcl` |
-| idle / two-slice power | 15% / 40% of full load | 7.5% / 32.6% (5.98 and 25.86 mW against 79.31 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
+| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.898% VDD, 1.096% VSS; top 3.05% VDD, 3.32% VSS | whole `signoff run`, each level |
+| static IR drop over both levels | 3% at 1.25 x full load | 2.725% VDD, 2.912% VSS | `scripts/ir_drop.tcl` |
+| idle / two-slice power | 15% / 40% of full load | 7.6% / 32.7% (5.97 and 25.78 mW against 78.92 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
 | control outputs known after reset | no unknown | none unknown | `scripts/fourstate.sh` (Icarus) |
 | scan shift | every chain | slice 5 of 5, top 41 of 41 (57,035 flops) | `scripts/scan_shift.py` on the final netlists |
 
@@ -74,57 +65,55 @@ the same runs' sign-off. The run records are in `runs/`.
 
 Closed in `doc/design_review.rst` are the findings that the RTL runs
 cover, the reset cases on the final netlists of both levels (R3 to R5,
-S1) and the top's routing congestion (R9). Open are the skew over both
-levels (R10), the insertion delay (R11), which the fourth layout met at
-597.21 ps and this one misses by 8.3 ps, and the static drop (R12). The
-misses are listed with their figures and causes in `signoff/pending`.
-The main ones are:
+S1), the top's routing congestion (R9) and the insertion delay (R11),
+which the layouts of commit cfcb4e6 meet at 599.0 ps. Open are the skew
+over both levels (R10) and the sign-off drop shares (R12). The misses
+are listed with their figures and causes in `signoff/pending`. The main
+ones are:
 
-- Skew over both levels misses by about 127 ps at SS. The slice's own
-  tree spans 124 ps after routing, and its latest dozen registers sit
-  behind three small clock-gate clones at a macro edge, 37 ps above the
-  99th percentile (run record of the slice's routing, section 8). A
-  trial that split the tree's tap groups at the macros moved the whole
-  slice tree 26 ps later and was dropped (section 9 there).
-- The insertion delay misses at slices 0, 1 and 2, whose trunks arrive
-  up to 26 ps after slice 3's after routing, on top of the slice's late
-  branches.
-- Flat timing meets hold at every corner and in both modes since the
-  top's hold ECO. It misses setup by 35.63 ps at SS on the input
-  `wr0_wready` into a top clock gate's enable, whose budget counts from
-  a slice register in the flat netlist; the top alone meets it by
-  5.0 ps.
-- The slice misses setup by 8.2 ps from a degree-counter RAM through 16
-  SLVT gates; the RAM's clock arrives 33 ps after the capturing
-  register's.
-- Static drop: the top's share is 3.05% and 3.33% against 1.9%, the
-  drop over both levels 2.840% on VDD and 3.027% on VSS against 3%. The
-  slice misses its own share (0.99% and 1.19% against 0.5%) at row ends
-  beside the macros; denser M5 straps over the whole slice cost 60 to
-  120 ps of setup after routing.
+- Skew over both levels misses by about 112 ps at SS. The slice's own
+  tree spans 111.3 ps after routing, and the top's drain-chain
+  registers run ahead of the slices' median latency (run records of
+  flat timing and of the slice's routing, section 10).
+- Flat timing meets hold at every corner and in both modes. It misses
+  setup by 34.3 ps at SS on the input `wr0_bvalid` into a write-port
+  counter, whose budget counts from a slice register in the flat
+  netlist; the top alone meets it by 2.0 ps.
+- The slice misses setup by 13.9 ps from degree-counter bank 0 through
+  16 SLVT gates. The path had +6.0 ps before the slice's ECO, whose full
+  route made it 17.5 ps slower, and synthesis mapped this cone for area
+  because it sees the RAM's data at the clock edge. A useful-skew step
+  in the ECO could not be made to run (run record of the slice's
+  routing, section 11).
+- Static drop: the project's script meets 3% over both levels (2.725%
+  on VDD, 2.912% on VSS). The sign-off shares are missed: the top's is
+  3.05% and 3.32% against 1.9%, the slice's 0.898% and 1.096% against
+  0.5%, at row ends beside the macros; denser M5 straps over the whole
+  slice cost 60 to 120 ps of setup after routing.
 - The slice's timing views give each output its latest path, so at FF
   the top alone reads paths from a slice up to 21 ps better than flat
   timing does. The top's hold ECO derates the slice arcs early to 0.88
   for its repair, and a user of the views must allow the same margin.
 - The slice's ECO script sets no dont-use list, so its hold repair took
-  delay cells that the flow bars: the hand-off slice holds 575
+  delay cells that the flow bars: the hand-off slice holds 459
   `HB4xp67` cells, which sign-off passes. The top's ECO reads the list
-  since commit dc53994.
+  and its layout holds none.
 - `equiv` and `rtl` pass at the top. The slice's `rtl` miss is the
   register naming of widened arrays; unwidened arrays met timing at
   global route in trial layouts but not after routing with denser straps.
 - The top is 2.4 times its planned size, mostly in the drain chains.
 
-`make signoff` ran at commit dc53994 (run record `runs/make_signoff.rst`)
-in the clone where the slice had been built at commit a163c43, as it had
-at e5a7025 and f8afe0c. It took 1 h 55 min: the top's hold ECO (515
-cells, the whole top routed again to 0 violations), final stage and
-views, the slice's sign-off beside them, the top's sign-off beside the
-own checks, and the drop over both levels. It failed on flat timing, the
-drop over both levels and the top's sign-off, whose `slack` check failed
-only on a pending row left from the earlier layout. With that row
-removed (commit 1ebb109), the top's whole run ends `SIGNOFF OPEN`: 28
-checks pass, and `ir` and `levels` are open.
+`make signoff` ran at commit cfcb4e6 (run record `runs/make_signoff.rst`)
+in the clone of the earlier runs, where every stage whose inputs were
+unchanged in content was skipped. It rebuilt the slice from its ECO and
+the top from synthesis (about 5 h of run time over two starts,
+since the first was cut), ran the slice's and the top's whole
+`signoff run` and every own check. It failed on flat timing (skew and
+one input's setup) and on the top's sign-off, whose only failure was
+the `record` check on one recorded count. The recorded figures of both
+levels were renewed from these layouts. The top's whole run on them was
+started again but did not finish before its machine was replaced, so
+its verdict is not known.
 `make ci` passed on commit cfcb4e6 in a clean clone with an empty HOME
 (14 min 9 s).
 
