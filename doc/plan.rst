@@ -697,7 +697,7 @@ freeze.
 change                           reason                                check
 ================================ ===================================== ==========================================
 write port enables split into    top setup missed by 101 ps at the     proof against the frozen write port
-early and late terms, with the   clock-gate enables, from the ready    (``scripts/write_port_equiv.sh``), bench
+early and late terms, with the   clock-gate enables, from the ready    (``scripts/frozen_equiv.sh``), bench
 ready inputs one gate ahead of   inputs (sign-off slack report)
 the gates
 lockup latches of the ring       ``equiv`` and ``rtl`` found the 8     bench, scan shift simulation of the final
@@ -706,4 +706,8 @@ chain in the RTL                 slice ring chain inputs behind        netlist
 tail lockup latch of the ring    ``equiv`` found lockup latch 0 fed    bench, scan shift simulation of the final
 chain, the top's ring flops      by a top ring flop in the layout      netlist, ``equiv``
 stitched behind slice 7          and by ``scan_in[40]`` in the RTL
+degree counter's increment by    slice setup missed by 13.9 ps after   proof against the frozen degree counter
+groups of four with kept group   its ECO, on the forwarding loop       (``scripts/frozen_equiv.sh``), bench
+terms                            from a bank's read data (sign-off
+                                 slack report)
 ================================ ===================================== ==========================================

@@ -142,7 +142,27 @@ module csr_degree_counter (
 
   assign read_word = bank_read_data[read_vertex[1:0]];
   assign read_old  = read_forward ? read_forward_value : (read_cursor ? read_word[31:0] : read_word[63:32]);
-  assign read_new  = read_old + 32'd1;
+
+  // Increment by groups of four bits, with the group signals kept.
+  // Synthesis takes the bank's read data as arriving at the clock edge,
+  // not 240 ps after it, and mapped a plain + 1 as a chain of eleven OR
+  // gates (about 400 ps at SS), so the forwarding loop missed setup.
+  (* keep *) logic [6:0] read_group_ones;
+  (* keep *) logic [7:1] read_group_carry;
+  logic [31:0] read_carry;
+
+  assign read_carry[3:0] = {&read_old[2:0], &read_old[1:0], read_old[0], 1'b1};
+
+  for (genvar g = 1; g < 8; g++) begin : g_increment
+    assign read_group_ones[g-1] = &read_old[4*g-4 +: 4];
+    assign read_group_carry[g]  = &read_group_ones[g-1:0];
+    assign read_carry[4*g]      = read_group_carry[g];
+    assign read_carry[4*g+1]    = read_group_carry[g] && read_old[4*g];
+    assign read_carry[4*g+2]    = read_group_carry[g] && (&read_old[4*g +: 2]);
+    assign read_carry[4*g+3]    = read_group_carry[g] && (&read_old[4*g +: 3]);
+  end
+
+  assign read_new = read_old ^ read_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -7,9 +7,10 @@
 Run record: RTL changes after freeze
 =====================================
 
-Two changes were made to the top's RTL after the freeze at commit
-7bc3732, each for a miss in the top's first whole sign-off run. The
-slice's RTL is unchanged.
+Four changes were made to the RTL after the freeze at commit 7bc3732.
+The first three change the top, each for a miss in the top's first
+whole sign-off runs. The fourth changes the slice's degree counter, for
+the slice's setup miss after its ECO.
 
 1. Write port enables
 =====================
@@ -34,10 +35,10 @@ that ``slot_free`` selects (``own_head_load = own_head_early ||
 the gates.
 
 The new port was proved equal to the frozen one by
-``scripts/write_port_equiv.sh``: both versions have the same registers,
+``scripts/frozen_equiv.sh``: both versions have the same registers,
 and Yosys's equivalence passes showed equal next states and outputs at
 all 2,818 points. The same script on the case in
-``tests/cases/write_port_equiv`` (one load term inverted) reported 296
+``tests/cases/frozen_equiv`` (one load term inverted) reported 296
 unproven points and failed, as it must.
 
 The bench gives the same cycle count as before (29,409 cycles over all
@@ -94,3 +95,38 @@ cycles, ``signoff run --only lock,design,bench``), and coverage and
 mutants pass at the top. On the fourth layout of the top, built with
 this change, ``equiv`` and ``rtl`` pass and the scan shift simulation
 passes all 41 chains (run record of the top's sign-off).
+
+4. Increment of the degree counter
+==================================
+
+The slice's whole sign-off run in ``make signoff`` at commit cfcb4e6
+missed setup by 13.9 ps at SS on three endpoints of the degree
+counter's forwarding loop (run record of the slice's routing, section
+11). The timing report of the slice's clock tree on the same flow shows
+the increment's carry as a chain of OR gates behind the bank's read
+data:
+
+.. code-block:: text
+
+   u_degree_counter.g_bank[0].u_bank.u_ram/rd_out[35]   239.8  496.1 ^
+   _27489_/Y (OR5x1_ASAP7_75t_SL)                        55.6  691.3 v
+   _27490_/Y (OR5x1_ASAP7_75t_SL)                        48.6  739.8 v
+   ... four more OR5, then OR3, OR2, OR4, OR2, OR3
+   _37435_/Y (XNOR2x2_ASAP7_75t_SL)                      30.4 1121.3 ^
+   u_degree_counter.read_forward_value[31]/D                  1141.8 ^
+
+Synthesis takes the macro's read data as arriving at the clock edge,
+not 240 ps after it, so this cone is not critical to it and is mapped
+for area. The increment ``read_old + 1`` is now written by groups of
+four bits: each group's all-ones term and each group's carry (the AND of
+the all-ones terms below it) carry the ``keep`` attribute, so synthesis
+maps them as written and the carry is three gate levels deep.
+
+The new degree counter was proved equal to the frozen one by
+``scripts/frozen_equiv.sh csr_degree_counter`` (68,419 points proven, 0
+unproven). On ``tests/cases/frozen_equiv/wrong_carry.sv`` (the carry
+into bit 2 of each upper group taken from bit 1 alone) the script found
+7 unproven points and failed, as it must. The script is the former
+write port proof with the unit's name as an argument. The bench,
+coverage and mutants pass at both levels (``make ci-function``).
+

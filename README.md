@@ -123,15 +123,19 @@ The RTL is frozen at commit 7bc3732. The last change before the freeze
 made the assertion-only check that arms the simulation checks wait for
 nine reset cycles. From there on an RTL change needs a reason from a
 report, a review or a failing test, given in its commit message and in
-`runs/`. Coverage runs in CI. Three changes to the top have been made
-since, all recorded in `runs/rtl_after_freeze.rst`: the write port's
+`runs/`. Coverage runs in CI. Four changes have been made since, all
+recorded in `runs/rtl_after_freeze.rst`. In the top, the write port's
 entry enables were split so that the ready inputs sit one gate ahead of
 the clock gates (sign-off setup missed by 101 ps there; the port is
-proved equal to its frozen version by `scripts/write_port_equiv.sh`),
+proved equal to its frozen version by `scripts/frozen_equiv.sh`),
 the ring chain's lockup latches moved into the RTL (`equiv` and `rtl`
 found them missing from it), and a ninth latch behind slice 7 lets the
 top's ring flops close the chain, as the RTL connects latch 0 to
 `scan_in[40]` (`equiv` found latch 0 fed by a top flop in the layout).
+In the slice, the degree counter's increment is written by groups of
+four bits with kept group terms (sign-off setup missed by 13.9 ps on
+its forwarding loop, where synthesis had mapped the carry as a chain of
+OR gates; proved equal to the frozen unit by the same script).
 
 ## Repository
 
