@@ -108,13 +108,14 @@ all: views-slice check-floorplan
 
 # Synthesis
 SLICE_SYNTH_INPUTS = designs/csr_slice.json $(SLICE_FILES) flow/lib/synth.tcl flow/lib/libs.tcl
-SLICE_SYNTH_WORDS  = $(SYNTH_VT) $(SLICE_MACROS) $(SLICE_PERIOD_PS) $(TOOL_WORDS)
+SLICE_SYNTH_ENV    = SYNTH_KEEP_ARRAYS=1
+SLICE_SYNTH_WORDS  = $(SYNTH_VT) $(SLICE_MACROS) $(SLICE_PERIOD_PS) $(SLICE_SYNTH_ENV) $(TOOL_WORDS)
 
 synth-slice:
 	@$(call run_stage,$(SLICE)/stamps/synth,$(SLICE_SYNTH_INPUTS),$(SLICE_SYNTH_WORDS),do-synth-slice,$(SLICE_NETLIST))
 
 do-synth-slice:
-	$(call synthesize,csr_slice,$(SLICE_FILES),$(SLICE_NETLIST),$(SLICE)/synth/reports,$(SLICE_MACRO_LIBS),$(SLICE_PERIOD_PS))
+	$(call synthesize,csr_slice,$(SLICE_FILES),$(SLICE_NETLIST),$(SLICE)/synth/reports,$(SLICE_MACRO_LIBS),$(SLICE_PERIOD_PS),$(SLICE_SYNTH_ENV))
 	@grep -m1 -E "^ +[0-9]+ +[0-9.eE+-]+ +cells$$" $(SLICE)/synth/reports/stat.txt
 
 # Area by module, from a run that keeps the module boundaries; the flow

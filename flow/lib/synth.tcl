@@ -75,7 +75,7 @@ hierarchy -check -top $top
 # register arrays keep their own width: widened arrays (base[R][32J+I]
 # for base[8R+J][I]) give their flops names that match no register of
 # the RTL, which the sign-off's register comparison then reports as
-# differences. The slice's current layout was made with widened arrays.
+# differences. Both levels are synthesized with SYNTH_KEEP_ARRAYS=1.
 synth -top $top -run :coarse
 yosys proc
 check
