@@ -434,3 +434,98 @@ logic levels and sizes by the target, and sees the RAM's data at the
 clock edge in both. Setting the skew after the clock tree, ahead of the
 timing repair, or a carry structure that synthesis keeps, are the
 remedies left.
+
+12. Slice with the grouped increment, from clean clones
+=======================================================
+
+Three slices were built from clean clones on 2026-12-27, each with
+``make views-slice`` at six threads, two of them side by side. The
+first is the flow of commit 199cdaf, which is that of cfcb4e6, and was
+stopped in its detailed route once the other two had started. The
+second carries the degree counter's grouped increment of commit b8f8ed9
+(run record of the RTL changes after the freeze, section 4). The third
+adds ``SYNTH_KEEP_ARRAYS=1`` to the slice's synthesis, as commit 1e2e37e
+does. The clone of the third was then brought to commit 1e2e37e, where
+synthesis ran again and wrote a netlist identical to the byte, and
+every later stage was skipped as unchanged. The table gives the worst
+slack from the flow's reports (flow SDC, ``scan_en`` free) and, for the
+finished slices, from their whole sign-off run.
+
+=============================== ============== ============== ==============
+figure                          199cdaf        b8f8ed9        1e2e37e
+=============================== ============== ============== ==============
+cells after synthesis           24,443         24,376         24,208
+clock tree, setup / hold        +20.6 / +7.6   +29.9 / +7.7   +19.8 / +9.8
+global route, setup             -17.9          -17.7          -4.6
+global route, TNS               -35.4          -129.0         -9.7
+route before the ECO, setup     not reached    -23.1          -9.0
+ECO swap pass, setup / hold     \-             +9.4 / +5.1    +5.4 / +1.1
+sign-off setup at SS            \-             +9.4           +5.4
+sign-off hold at FF             \-             +5.1           +1.1
+sign-off ``rtl``                \-             open (247)     pass
+sign-off drop, VDD / VSS        \-             0.859% /       1.259% /
+                                               0.907%         0.961%
+clock latency at SS (final)     \-             195.9 to       160.9 to
+                                               281.8 ps       265.5 ps
+cells (final, no taps or fill)  \-             27,612         27,625
+=============================== ============== ============== ==============
+
+At the clock tree the forwarding loop from bank 0 is no longer among
+the worst paths. At global route and before the ECO the worst endpoints
+of the second slice are clock-gate test enables, which the flow SDC
+times against the 400 ps budget that it gives ``scan_en``, and the
+worst functional path runs through the scan unit's ``above`` registers
+(-15.6 ps before the ECO). The third slice's worst path at global route
+and before the ECO ends at a clock gate's enable behind the combining
+buffer's lane registers. The ECO's repair and route brought both
+slices to positive setup and hold, which their whole sign-off runs
+confirm.
+
+Both sign-off runs failed ``slack`` only on the pending row of the old
+miss, which now matches nothing. The second slice also left ``rtl`` open
+on the 247 renamed registers of the renumber unit, and the third passes
+it, so the project takes the third. Its whole run, after the pending
+rows were removed, is given in section 13. The drop share is missed by
+both, at the same row end beside combining-buffer data bank 1, and the
+third reads more on VDD (1.259% against 0.898% on the slice of
+cfcb4e6).
+
+The slices were not built into the top. The top's layout of cfcb4e6
+holds the old slice, and the insertion delay, skew and flat timing over
+both levels with the new slice are not known until ``make signoff``
+builds the top on it. The new slice's latest register (265.5 ps at SS)
+is 8.8 ps earlier than the old one's, and its span is 104.6 ps.
+
+13. Whole sign-off of the slice of commit 1e2e37e
+=================================================
+
+With the slice's ``slack`` and ``rtl`` rows taken out of
+``signoff/pending`` (commit f47a6ae), the whole run was made again on
+the third slice with ``--record``, which renewed the slice's figures in
+``runs/signoff.csv``::
+
+  SIGNOFF OPEN csr_slice (not signed off): 25 passed; open: ir; not
+  applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+  OPEN  ir   0 of 2 items passed
+    fail drop/VDD: 1.2591 % (at most 0.5), 8.81 mV at place4088 (109.35, 38.61)
+    fail drop/VSS: 0.96143 % (at most 0.5), 6.73 mV at hold4913 (109.593, 37.26)
+
+The table compares the recorded figures with those of the hand-off
+slice.
+
+=============================== ================ ================
+figure                          cfcb4e6          1e2e37e
+=============================== ================ ================
+setup at SS                     -13.9 ps         +5.4 ps
+hold at FF                      +0.6 ps          +1.1 ps
+cell area                       4,184.9 um2      4,177.2 um2
+power over the full-load window 51.56 mW         51.42 mW
+wire length                     239,542 um       235,767 um
+cells after synthesis (count    24,546           24,198
+of the sign-off)
+=============================== ================ ================
+
+The slice's drop share is its only open check. The clone has no locked
+limits beside it, so the lock check was not applicable, and the
+slice's views and the top were not part of this run.
+

@@ -137,4 +137,12 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 65   useful skew at a macro read     slice    ECO          \-        \-         \-        \-         \-    \-           ``csr_slice_route.rst``
      path in the ECO (trial, did
      not run to the end)
+66   slice flow of cfcb4e6 from a    slice    global route -17.9     -35.4      +9.7      0          \-    4,137        ``csr_slice_route.rst``
+     clean clone (stopped in its
+     detailed route)
+67   grouped increment (b8f8ed9),    slice    sign-off     +9.4      0          +5.1      \-         0     4,151        ``csr_slice_route.rst``,
+     clean clone                                                                                                        ``rtl_after_freeze.rst``
+68   grouped increment and arrays    slice    sign-off     +5.4      0          +1.1      \-         0     4,177        ``csr_slice_route.rst``
+     at their own width (1e2e37e),
+     clean clone
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -236,8 +236,8 @@ e5a7025           14:48    ended at 16:29: every top stage up to the route skipp
 ================= ======== ==================================================================
 
 Commits after e5a7025 change records, documents and ``signoff/pending``
-only. The clone has no ``../shared/lock``, so the lock check was not
-applicable there. At eight threads the top's placement took 14 minutes,
+only. The clone has no locked limits beside it, so the lock check was
+not applicable there. At eight threads the top's placement took 14 minutes,
 the tree 6, the global route 27, the detailed route 32, the ECO 34, the
 final stage 8 and the views 5; the top's sign-off took 53 minutes, of
 which DRC 47.5.
@@ -338,8 +338,8 @@ ran beside the top's build (1 h 26 min at eight threads), and the own
 checks beside the top's sign-off (56 min, of which DRC 51 min). Commits
 after a163c43 change records, documents, ``signoff/pending`` and the
 bump list that ``make bumps-top`` writes into ``signoff/csr_top.toml``,
-none of them an input of a build stage. The clone has no
-``../shared/lock``, so the lock check was not applicable there.
+none of them an input of a build stage. The clone has no locked limits
+beside it, so the lock check was not applicable there.
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 

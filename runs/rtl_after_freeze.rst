@@ -130,3 +130,11 @@ into bit 2 of each upper group taken from bit 1 alone) the script found
 write port proof with the unit's name as an argument. The bench,
 coverage and mutants pass at both levels (``make ci-function``).
 
+A slice built from a clean clone at commit b8f8ed9 met setup at its
+clock tree by +29.9 ps, against +20.6 ps for the flow of cfcb4e6 built
+the same way, and the forwarding loop was no longer among its worst
+paths. Its whole sign-off run met setup (+9.4 ps at SS) and hold
+(+5.1 ps at FF). The slice of commit 1e2e37e, which also keeps register
+arrays at their own width in synthesis, met +5.4 ps and +1.1 ps and
+passes ``rtl`` (run record of the slice's routing, section 12).
+

@@ -8,19 +8,19 @@ csr_slice,bench_pass1_edges_per_kcycle,8000
 csr_slice,bench_pass2_edges_per_kcycle,8000
 csr_slice,bench_two_slice_end_ns,5248.5
 csr_slice,bench_two_slice_start_ns,4737.5
-csr_slice,cell_area_um2,4184.87
+csr_slice,cell_area_um2,4177.24
 csr_slice,core_area_um2,16826
 csr_slice,die_area_um2,17988.7
-csr_slice,excepted_endpoints,3560
+csr_slice,excepted_endpoints,3780
 csr_slice,exceptions,12
-csr_slice,hold_slack_ns,0.000586
+csr_slice,hold_slack_ns,0.001107
 csr_slice,max_delays_ns,1
 csr_slice,period_ns,1
-csr_slice,power_mw,51.5585
-csr_slice,setup_slack_ns,-0.013879
-csr_slice,synth_cells,24546
-csr_slice,timed_endpoints,25722
-csr_slice,wire_length_um,239542
+csr_slice,power_mw,51.4183
+csr_slice,setup_slack_ns,0.005365
+csr_slice,synth_cells,24198
+csr_slice,timed_endpoints,25760
+csr_slice,wire_length_um,235767
 csr_top,bench_cycles,29409
 csr_top,bench_full_load_end_ns,15558.5
 csr_top,bench_full_load_start_ns,15047.5

@@ -10,19 +10,21 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 
 **The design is not signed off.** Both levels are at GDS. The hand-off
 slice and top were built by `make signoff` at commit cfcb4e6 (run record
-`runs/make_signoff.rst`), and later commits change records, documents
-and `signoff/pending` only. The slice's whole `signoff run` ends
-`SIGNOFF OPEN`: 24 checks pass, and it misses setup by 13.9 ps on three
-endpoints, static drop over its share and the RTL match of the renumber
-unit's renamed registers. The top meets setup (+2.0 ps) and hold
-(+7.0 ps) after its hold ECO, together with slew, clock slew, DRC, LVS,
-`equiv`, `rtl` and the power ratios; it misses its static drop share,
-and it holds the slice cell with the slice's open items. Over both
-levels, insertion delay, flat hold and the drop on the specification's
-basis are met; skew and flat setup at one input miss. All misses are
-listed in `signoff/pending` and below. The RTL is frozen at commit
-7bc3732; three top-level changes since then are listed under RTL
-freeze.
+`runs/make_signoff.rst`). Since then the degree counter's increment was
+rewritten (commit b8f8ed9) and the slice is synthesized with its
+register arrays at their own width (commit 1e2e37e). The slice of
+1e2e37e, built from a clean clone and signed off alone, meets setup
+(+5.4 ps at SS), hold (+1.1 ps at FF), DRC, LVS, `equiv` and `rtl`, and
+misses only its static drop share. `make signoff` has not yet run at
+1e2e37e, so the top has not been built on that slice, and the top's
+GDS holds the slice of cfcb4e6, which missed setup by 13.9 ps. The top
+of cfcb4e6 meets setup (+2.0 ps) and hold (+7.0 ps) after its hold
+ECO, together with slew, clock slew, DRC, LVS, `equiv`, `rtl` and the
+power ratios, and misses its static drop share. Over both levels,
+insertion delay, flat hold and the drop on the specification's basis
+are met; skew and flat setup at one input miss. All misses are listed
+in `signoff/pending` and below. The RTL is frozen at commit 7bc3732;
+four changes since then are listed under RTL freeze.
 
 ![Routed top: two rows of four slices about the spine, top-level wiring shown](runs/csr_top_final.png)
 
@@ -32,7 +34,9 @@ The table compares each target of the specification with the latest
 measured figure and names the run that gave it. Layout figures come from
 the run of `make signoff` at commit cfcb4e6 (2026-12-27) and the
 sign-off runs on its layouts; the RTL figures from the same runs'
-sign-off. The run records are in `runs/`.
+sign-off. Where the slice of commit 1e2e37e gives a figure of its own,
+from its build in a clean clone and its whole sign-off run, that figure
+follows. The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,10 +47,10 @@ sign-off. The run records are in `runs/`.
 | coverage | 90% lines and branches | slice 99.4% / 99.5%, top 99.5% / 99.1% | whole `signoff run`, each level |
 | gate-level runs | pass from random and all-ones starts | 14 of 14 at each level | whole `signoff run`, each level |
 | top size | plan 17,000 cells, ceiling 34,000 x 1.5 | 40,108 cells after synthesis | whole `signoff run`, top |
-| flops behind a clock gate | at least 95% each level | slice 98.9%, top 97.7% | `scripts/check_cells.py` on the final netlists |
-| SLVT share | at most 28% each level | slice 6.7%, top 3.2% | `scripts/check_cells.py` on the final netlists |
-| slice setup | no negative slack | -13.9 ps at SS (3 endpoints) | whole `signoff run`, slice |
-| slice hold | no negative slack | +0.6 ps at FF | whole `signoff run`, slice |
+| flops behind a clock gate | at least 95% each level | slice 98.9%, top 97.7%; slice of 1e2e37e 98.9% | `scripts/check_cells.py` on the final netlists |
+| SLVT share | at most 28% each level | slice 6.7%, top 3.2%; slice of 1e2e37e 5.8% | `scripts/check_cells.py` on the final netlists |
+| slice setup | no negative slack | -13.9 ps at SS (3 endpoints); slice of 1e2e37e +5.4 ps | whole `signoff run`, slice |
+| slice hold | no negative slack | +0.6 ps at FF; slice of 1e2e37e +1.1 ps | whole `signoff run`, slice |
 | top setup | no negative slack | +2.0 ps at SS | whole `signoff run`, top |
 | top hold | no negative slack | +7.0 ps at FF | whole `signoff run`, top |
 | top slew and clock slew | 0.32 ns (slice inputs 0.2 ns), 60 ps | met | whole `signoff run`, top |
@@ -55,7 +59,7 @@ sign-off. The run records are in `runs/`.
 | insertion to slice flops | at most 600 ps | 599.0 ps SS, 422.1 ps FF, 487.3 ps TT | `scripts/flat_timing.py` |
 | flat setup and hold | no negative slack | setup -34.3 ps SS (input `wr0_bvalid` into a write-port counter), hold +0.6 ps FF; across the boundary, setup +58.9 ps SS and hold +3.8 ps FF into the slices, +2.5 ps FF out of them | `scripts/flat_timing.py` |
 | DRC and LVS | clean | clean at both levels | whole `signoff run`, each level |
-| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.898% VDD, 1.096% VSS; top 3.05% VDD, 3.32% VSS | whole `signoff run`, each level |
+| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.898% VDD, 1.096% VSS (slice of 1e2e37e 1.259%, 0.961%); top 3.05% VDD, 3.32% VSS | whole `signoff run`, each level |
 | static IR drop over both levels | 3% at 1.25 x full load | 2.725% VDD, 2.912% VSS | `scripts/ir_drop.tcl` |
 | idle / two-slice power | 15% / 40% of full load | 7.6% / 32.7% (5.97 and 25.78 mW against 78.92 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
 | control outputs known after reset | no unknown | none unknown | `scripts/fourstate.sh` (Icarus) |
@@ -79,12 +83,13 @@ ones are:
   setup by 34.3 ps at SS on the input `wr0_bvalid` into a write-port
   counter, whose budget counts from a slice register in the flat
   netlist; the top alone meets it by 2.0 ps.
-- The slice misses setup by 13.9 ps from degree-counter bank 0 through
-  16 SLVT gates. The path had +6.0 ps before the slice's ECO, whose full
-  route made it 17.5 ps slower, and synthesis mapped this cone for area
-  because it sees the RAM's data at the clock edge. A useful-skew step
-  in the ECO could not be made to run (run record of the slice's
-  routing, section 11).
+- The hand-off slice misses setup by 13.9 ps from degree-counter bank
+  0, where synthesis had mapped the increment's carry as a chain of OR
+  gates because it sees the RAM's data at the clock edge. The increment
+  is now written by groups of four with kept group terms, and the slice
+  of 1e2e37e meets setup and hold in its own whole run (run records of
+  the RTL changes after the freeze, section 4, and of the slice's
+  routing, section 12). The top has not been built on it yet.
 - Static drop: the project's script meets 3% over both levels (2.725%
   on VDD, 2.912% on VSS). The sign-off shares are missed: the top's is
   3.05% and 3.32% against 1.9%, the slice's 0.898% and 1.096% against
@@ -96,11 +101,12 @@ ones are:
   for its repair, and a user of the views must allow the same margin.
 - The slice's ECO script sets no dont-use list, so its hold repair took
   delay cells that the flow bars: the hand-off slice holds 459
-  `HB4xp67` cells, which sign-off passes. The top's ECO reads the list
-  and its layout holds none.
-- `equiv` and `rtl` pass at the top. The slice's `rtl` miss is the
-  register naming of widened arrays; unwidened arrays met timing at
-  global route in trial layouts but not after routing with denser straps.
+  `HB4xp67` cells and the slice of 1e2e37e 385, which sign-off passes.
+  The top's ECO reads the list and its layout holds none.
+- `equiv` and `rtl` pass at the top. The hand-off slice's `rtl` miss is
+  the register naming of widened arrays. The slice is now synthesized
+  with its arrays at their own width, and the slice of 1e2e37e passes
+  `rtl`.
 - The top is 2.4 times its planned size, mostly in the drain chains.
 
 `make signoff` ran at commit cfcb4e6 (run record `runs/make_signoff.rst`)
@@ -113,9 +119,12 @@ one input's setup) and on the top's sign-off, whose only failure was
 the `record` check on one recorded count. The recorded figures of both
 levels were renewed from these layouts. The top's whole run on them was
 started again but did not finish before its machine was replaced, so
-its verdict is not known.
-`make ci` passed on commit cfcb4e6 in a clean clone with an empty HOME
-(14 min 9 s).
+its verdict is not known. At commit 1e2e37e only the slice has been
+built (`make views-slice` in a clean clone) and signed off, and its
+recorded figures were renewed from that run.
+`make ci` passed on commit f47a6ae in a clean clone with an empty HOME
+(20 min 30 s, beside a slice sign-off and a top build on the same
+machine).
 
 ## RTL freeze
 
