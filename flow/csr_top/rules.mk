@@ -42,9 +42,9 @@ ifndef TOP_FILES
 TOP_FILES := $(shell $(PYTHON) flow/csr_top/rtl_files.py designs/csr_top.json csr_slice)
 endif
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top views-top signoff-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top swap-top final-top views-top signoff-top
 .PHONY: picture-top picture-final-top congestion-top bumps-top early-top
-.PHONY: do-synth-top do-floorplan-top do-place-top do-cts-top do-groute-top do-route-top do-eco-top do-final-top do-views-top
+.PHONY: do-synth-top do-floorplan-top do-place-top do-cts-top do-groute-top do-route-top do-eco-top do-swap-top do-final-top do-views-top
 
 # ======================================================================
 # Synthesis
@@ -152,11 +152,11 @@ TOP_ECO_HOOKS    := $(addprefix flow/csr_top/,eco_extract.tcl eco_hold.tcl) flow
 TOP_ECO_MARGINS  := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLICE_EARLY_DERATE=0.88
 TOP_ECO_INPUTS    = $(TOP)/stamps/route $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_SDC)
 
-# $(call top_eco_step,SCRIPT)
-top_eco_step = echo "$(1): 5_route.odb to 5_4_eco"; \
-  ECO_INPUT=5_route.odb ECO_NAME=5_4_eco $(TOP_ECO_MARGINS) $(TOP_ORFS_RUN) run \
-    RUN_SCRIPT=$(CURDIR)/flow/csr_top/$(1).tcl RUN_LOG_NAME_STEM=5_4_eco_$(1) > /dev/null || \
-  { tail -20 $(TOP_LOG)/5_4_eco_$(1).log; exit 1; }
+# $(call top_eco_step,SCRIPT[,INPUT_ODB,NAME])
+top_eco_step = echo "$(1): $(or $(2),5_route.odb) to $(or $(3),5_4_eco)"; \
+  ECO_INPUT=$(or $(2),5_route.odb) ECO_NAME=$(or $(3),5_4_eco) $(TOP_ECO_MARGINS) $(TOP_ORFS_RUN) run \
+    RUN_SCRIPT=$(CURDIR)/flow/csr_top/$(1).tcl RUN_LOG_NAME_STEM=$(or $(3),5_4_eco)_$(1) > /dev/null || \
+  { tail -20 $(TOP_LOG)/$(or $(3),5_4_eco)_$(1).log; exit 1; }
 
 eco-top: route-top
 	@$(call run_stage,$(TOP)/stamps/eco,$(TOP_ECO_INPUTS),$(TOP_ORFS_WORDS) $(TOP_ECO_MARGINS),do-eco-top,$(TOP_ECO))
@@ -177,12 +177,39 @@ do-eco-top:
 	cp $(TOP_ECO) $(TOP_RESULT)/5_route.odb
 
 # ======================================================================
+# Setup repair by threshold swaps
+# ======================================================================
+
+# The hold ECO's route took 3 ps of setup from four ingress paths at SS
+# (make signoff at commit 67a58bd). The swaps need no routing, and are
+# timed on the extracted parasitics; a last extraction reports the
+# result (5_6_check_input.rpt). The final stage reads 5_route.odb, so
+# the swapped top takes its place.
+TOP_SWAP          := $(TOP)/csr_top.swap.odb
+TOP_SWAP_HOOKS    := $(addprefix flow/csr_top/,eco_extract.tcl eco_swap.tcl) flow/lib/report.tcl
+TOP_SWAP_INPUTS    = $(TOP)/stamps/eco $(TOP_CONFIG) $(TOP_SWAP_HOOKS) $(TOP_SDC)
+
+swap-top: eco-top
+	@$(call run_stage,$(TOP)/stamps/swap,$(TOP_SWAP_INPUTS),$(TOP_ORFS_WORDS) $(TOP_ECO_MARGINS),do-swap-top,$(TOP_SWAP))
+
+do-swap-top:
+	cp $(TOP_ECO) $(TOP_RESULT)/5_4_eco.odb
+	rm -f $(TOP_RESULT)/5_5_swap.odb
+	@$(call top_eco_step,eco_extract,5_4_eco.odb,5_5_swap)
+	@$(call top_eco_step,eco_swap,5_4_eco.odb,5_5_swap)
+	@grep -E "^ECO swap" $(TOP_LOG)/5_5_swap_eco_swap.log
+	@$(call top_eco_step,eco_extract,5_5_swap.odb,5_6_check)
+	@sed -n '1,9p' $(TOP_REPORTS)/5_6_check_input.rpt
+	cp $(TOP_RESULT)/5_5_swap.odb $(TOP_SWAP)
+	cp $(TOP_SWAP) $(TOP_RESULT)/5_route.odb
+
+# ======================================================================
 # Final database, extraction, report and GDS with the slice merged in
 # ======================================================================
 
-TOP_FINAL_INPUTS = $(TOP)/stamps/eco $(TOP_CONFIG) $(TOP_FINAL_HOOKS) $(TOP_SLICE_GDS)
+TOP_FINAL_INPUTS = $(TOP)/stamps/swap $(TOP_CONFIG) $(TOP_FINAL_HOOKS) $(TOP_SLICE_GDS)
 
-final-top gds-top: eco-top
+final-top gds-top: swap-top
 	@$(call run_stage,$(TOP)/stamps/final,$(TOP_FINAL_INPUTS),$(TOP_ORFS_WORDS),do-final-top,$(TOP_FINAL)/csr_top.odb $(TOP_FINAL)/csr_top.gds)
 
 do-final-top:

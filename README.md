@@ -191,4 +191,5 @@ build, and the own checks beside the top's run; the drop over both
 levels comes last, since it reads both runs' power. It runs all of them
 and fails at the end if any failed. The stage targets
 are `synth-`, `floorplan-`, `place-`, `cts-`, `groute-`, `route-`,
-`final-` and `views-` with `slice` or `top`, and `eco-slice` and `eco-top`.
+`final-` and `views-` with `slice` or `top`, and `eco-slice`, `eco-top` and
+`swap-top`.
