@@ -130,10 +130,10 @@ fix and the run that must pass before the row is closed.
      - The top's registers hang from leaf trees balanced to the slice
        flops, so both levels have one mean arrival.
      - flat timing script (skew at each corner, boundary paths)
-     - open: the flat timing script reads 211.5 ps of skew at SS,
-       160.3 ps at FF and 179.0 ps at TT on the layouts of ``make
-       signoff`` at commit cfcb4e6; the slice's own tree spans 111.3 ps
-       at SS (run records of ``make signoff`` and of flat timing)
+     - open: the flat timing script reads 194.3 ps of skew at SS,
+       145.8 ps at FF and 162.5 ps at TT on the layouts of ``make
+       signoff`` at commit 67a58bd; the slice's own tree spans 104.6 ps
+       at SS (run record of ``make signoff``, section 2)
    * - R11
      - With the root at the west end, the trunk to slice 3 is about 627 um.
        The top needs at least 374 ps, and the total is about 604 ps, or
@@ -147,7 +147,8 @@ fix and the run that must pass before the row is closed.
      - closed: the flat timing script reads 599.0 ps at SS, 422.1 ps at
        FF and 487.3 ps at TT on the layouts of ``make signoff`` at
        commit cfcb4e6, with 1.0 ps to spare at SS (run records of flat
-       timing and of ``make signoff``)
+       timing and of ``make signoff``), and 592.0 ps, 411.5 ps and
+       477.5 ps on those of commit 67a58bd
    * - R12
      - Liberty already gives each macro clock pin 2.69 mW. Adding the full
        stated figures on top analyses a slice at about 73 mW instead of
@@ -157,12 +158,13 @@ fix and the run that must pass before the row is closed.
        computes the drop on the specification's basis.
      - ``signoff`` ir at both levels, project IR script at 1.25 times full
        load
-     - open: on the layouts of ``make signoff`` at commit cfcb4e6,
-       sign-off ir reads 0.898% and 1.096% in the slice against 0.5%,
-       and 3.05% and 3.32% in the top against 1.9% with the bumps as
-       sources; the project's script passes with 2.725% on VDD and
-       2.912% on VSS over both levels against 3% (run records of the
-       static drop and of ``make signoff``)
+     - open: on the layouts of ``make signoff`` at commit 67a58bd,
+       sign-off ir reads 1.259% and 0.961% in the slice against 0.5%,
+       and 3.04% and 3.31% in the top against 1.9% with the bumps as
+       sources; the project's script reads 3.168% on VDD and 2.734% on
+       VSS over both levels against 3%, where the layouts of commit
+       cfcb4e6 passed with 2.725% and 2.912% (run records of the static
+       drop and of ``make signoff``)
    * - S1
      - At power-up a write port starts from a random state with a valid
        high and can complete that handshake as a false transfer.

@@ -73,6 +73,22 @@ The survivors and why no test reaches them:
 * A wrong combining-buffer queue count costs one issue slot and changes
   timing alone, so only a cycle-exact check would see it.
 
+The whole runs of ``make signoff`` at commit 67a58bd drew other
+mutants and caught 27 of 30 at each level (90.0%). Three survivors
+there are not of the kinds above:
+
+* A stuck bit 8 in the degree counter's group term for its carry
+  (``&read_old[4*g +: 2]``, written at commit b8f8ed9) needs a vertex
+  whose count passes 1,023 in one window, and no case holds a vertex
+  with 1,024 edges. A case with one such vertex is the better test that
+  this survivor calls for, and it has not been written yet.
+* The slice's overflow flag with its reset inverted is not seen, since
+  no case sets ``OVERFLOW``.
+* The clock of the ring chain's last lockup latch stuck at 0 changes
+  only the scan chain, which the functional bench does not shift. The
+  project's scan shift simulation shifts through that latch on the
+  final netlist, but it is not run on mutants.
+
 Lines not covered are the ``PROTOCOL`` and ``OVERFLOW`` flags, counter
 saturation and one state-machine default. No exclusion is used.
 

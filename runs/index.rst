@@ -145,4 +145,7 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 68   grouped increment and arrays    slice    sign-off     +5.4      0          +1.1      \-         0     4,177        ``csr_slice_route.rst``
      at their own width (1e2e37e),
      clean clone
+69   make signoff at 67a58bd         top      sign-off     -3.0      -7.7       +5.5      0          0     9,535        ``make_signoff.rst``
+70   threshold swaps after the hold  top      final        +11.8     0          +5.5      \-         \-    9,535        ``make_signoff.rst``
+     ECO (ce91cd6), flow's report
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -206,3 +206,37 @@ its layout lowered the drop was not analysed. The sign-off
 ``ir`` checks still miss their shares of the budget at both levels
 (slice 0.898% and 1.096% against 0.5%, top 3.05% and 3.32% against
 1.9%), and those rows stay in ``signoff/pending``.
+
+Layouts of make signoff at 67a58bd
+==================================
+
+The script ran in ``make signoff`` at commit 67a58bd on the slice of
+commit 1e2e37e and the top built on it, with the power of their whole
+sign-off runs:
+
+.. code-block:: text
+
+   ir_drop: slice: 30.001 mW set (cells x 1.25 8.201 mW, macros 21.800 mW, slices 0.000 mW),
+            disabled macros: u_renumber.u_map.u_ram
+   ir_drop: top: 273.101 mW set (cells x 1.25 33.093 mW, macros 0.000 mW, slices 240.007 mW)
+   IR FAIL: drop above 3.0% of 0.7 V on some rail
+
+The table gives the worst slice of each rail.
+
+====== ======= ================ ============ =========== =========
+rail   slice   top at its pins  slice alone  both levels limit
+====== ======= ================ ============ =========== =========
+VDD    6       1.594%           1.574%       3.168%      3%
+VSS    0       1.533%           1.202%       2.734%      3%
+====== ======= ================ ============ =========== =========
+
+The top's part is within 0.01 points of the run at cfcb4e6, and the
+slice's own VDD drop rose from 1.123% to 1.574%, so VDD misses over both
+levels at four slices (0, 2, 4 and 6, 3.063% to 3.168%). The slice's
+worst node lies at the row end beside combining-buffer data bank 1, as
+its sign-off ``ir`` check also reports (1.259% there, with the pins as
+sources). The slice was placed again after the RTL change of commit
+b8f8ed9 and with its arrays at their own width, and the drop at that
+row end depends on the cells that land there. The maps
+``ir_slice_VDD.png``, ``ir_slice_VSS.png``, ``ir_top_VDD.png`` and
+``ir_top_VSS.png`` in ``runs/`` are those of this run.

@@ -7,14 +7,135 @@
 Run record: make signoff from a clean checkout
 ==============================================
 
-Seven runs are recorded here, the latest one first. The slice and top
-of the run at cfcb4e6 (section 1) are the layouts that the project
-hands off.
+Nine runs are recorded here, the latest one first. The slice and top
+of the run at 67a58bd (section 2) are the latest layouts whose whole
+run has ended. The run at ce91cd6 (section 1) adds the top's swap pass
+to them.
 
-1. Run at commit cfcb4e6
+1. Run at commit ce91cd6
 ========================
 
-The clone of section 2 was brought to commit cfcb4e6, whose slice ECO
+The clone of section 2, with its build, was copied, brought to commit
+ce91cd6 and ``make swap-top`` run there, then ``make signoff`` was
+started at 21:33 UTC on 2026-12-27. Every stage before the swap pass
+was skipped as unchanged in content, so the slice and the top up to its
+hold ECO are those of section 2. The swap pass made 26 swaps (setup at
+SS from -3.0 to +16.1 ps on the check extraction, hold at FF +5.5 ps in
+both modes), and the top's final report reads setup +11.8 ps at SS and
+hold +5.5 ps at FF. The slice's and the top's whole runs and the own
+checks had not ended when this record was written, so the run's
+verdicts are not known here.
+
+2. Run at commit 67a58bd
+========================
+
+The clone in which the slice of commit 1e2e37e had been built (run
+record of the slice's routing, section 12) was brought to commit
+67a58bd, whose flow and RTL equal those of 1e2e37e, and ``make
+signoff`` was started at 16:31 UTC on 2026-12-27. Every slice stage and
+the top's stages up to the clock tree were skipped as unchanged in
+content. A second ``make signoff`` was started at the same time in a
+fresh clone with an empty build folder, to show a rebuild from
+nothing. It reached the top's global route at 20:41 and was then
+stopped, since the top's setup miss below called for a new stage. Its
+slice netlist and Liberty views, and the top's synthesized netlist,
+placed and clock-tree databases, were byte for byte those of the first
+clone. The first run ended at 21:59 (5 h 28 min).
+
+=================================== ============== ==========================
+stage                               minutes        result
+=================================== ============== ==========================
+top global route                    42             0 overflow
+top detailed route                  67             0 violations
+top hold ECO (extraction, route)    80             339 hold buffers, 0 violations
+top final stage                     14
+top views                           21
+slice sign-off, beside the above    32             OPEN, ir only
+top sign-off, beside own checks     96             FAIL (slack, record)
+drop over both levels               6              FAIL, 3.168% on VDD
+=================================== ============== ==========================
+
+The slice's whole run, under version 1.6d of the sign-off command,
+ended ``SIGNOFF OPEN csr_slice (not signed off): 26 passed; open: ir``,
+with setup +5.4 ps at SS, hold +1.1 ps at FF, and the drop at 1.259% on
+VDD and 0.961% on VSS, as in its own run. ``record`` passed all 24
+items. The top's whole run failed on setup, besides the open ``ir``
+and ``levels``::
+
+  FAIL  slack        29 of 30 items passed, 622 s
+          fail setup/func/SS: -0.003038 ns (at least 0),
+          u_ingress.beat_lanes_rdreg[0]_q/QN to
+          u_ingress.queue_data_entry[3][74]/D; 4 of 29567 endpoints
+          miss, by 0.007747 ns in all
+
+and ``record`` failed on one count, which the previous run had given
+as 4,738 and this one gives as 4,740 (the run at dc53994 gave 4,740)::
+
+  FAIL  record       23 of 24 items passed, 0 s
+          fail excepted_endpoints: 4740, recorded as 4738 (within 0.02)
+
+The two counts lie 0.04% apart, within the 2% that the command's help
+and its own message give for the record, so this failure is listed as
+a fault of the command (``signoff/pending``). The top's DRC took 100
+minutes of the run, beside the own checks.
+
+The flow's final report read the same -3.0 ps, so the setup miss is real and
+not a difference of views. The four endpoints are ingress queue entries
+behind a select that fans out to 18 loads. The top met setup by 15.7 ps
+after its clock tree, came out of detailed routing 9.9 ps short on its
+extraction, and the hold ECO's repair (685 new or resized cells) and
+full route left 3.0 ps. The fix is a threshold-swap pass after the
+hold ECO, as the slice has had since its rework: commit ce91cd6 adds
+it as the stage
+``swap-top``, which on this run's ECO database swapped 26 cells to SLVT
+and took setup at SS to +16.1 ps on the extraction, with hold at FF
+unchanged at +5.5 ps in both modes.
+
+The table compares the layouts with those of the run at cfcb4e6.
+
+=================================== ================== ==================
+figure                              cfcb4e6            67a58bd
+=================================== ================== ==================
+slice cells (no taps, fill)         27,775             27,625
+slice setup at SS (sign-off)        -13.9 ps           +5.4 ps
+slice hold at FF (sign-off)         +0.6 ps            +1.1 ps
+slice clock latency at SS           163.0 to 274.3 ps  160.9 to 265.5 ps
+top cells (no taps, fill)           56,852             56,831
+top cell area                       9,542.7 um2        9,534.6 um2
+top setup at SS (sign-off)          +2.0 ps            -3.0 ps
+top hold at FF (sign-off)           +7.0 ps            +5.5 ps
+flat setup at SS                    -34.3 ps           -11.2 ps
+flat hold at FF                     +0.6 ps            +1.1 ps
+skew over both levels, SS           211.5 ps           194.3 ps
+insertion delay, SS                 599.0 ps           592.0 ps
+drop over both levels, VDD / VSS    2.725% / 2.912%    3.168% / 2.734%
+idle and two-slice power ratios     7.6% / 32.7%       7.7% / 32.7%
+=================================== ================== ==================
+
+The own checks gave: gated flops 98.9% and 97.7%, SLVT 5.8% and 3.2%
+(pass); power ratios 7.7% idle (6.008 mW) and 32.7% two slices (25.498
+mW) of the full-load 78.017 mW (pass); scan shift 5 of 5 and 41 of 41
+chains (pass); four-state reset (pass); flat timing (fail). Flat timing
+meets insertion at every corner (592.0 ps at SS, at
+``u_slice_0/u_degree_counter.queue_value[1][30]``) and hold everywhere
+(+1.1 ps at FF inside slice 0; +7.9 ps into the slices and +7.0 ps out
+of them). It misses skew (194.3, 145.8 and 162.5 ps at SS, FF and TT),
+between a top drain-chain register at 397.7 ps and that slice register,
+and setup at SS by 11.2 ps from the input ``wr1_wready`` into a clock
+gate's enable in write port 1, whose input delay counts from a slice
+register in the flat netlist. The top's own sign-off meets that path.
+
+The drop over both levels now fails on VDD: the slice's own worst node
+reads 1.574% (11.0 mV, against 1.123% on the slice of cfcb4e6), and
+with the top's 1.594% at the pins of slice 6 the sum is 3.168% against
+3%. VSS is at 2.734% (slice alone 1.202%, against 1.370%). The slice's hot spot is the row end beside
+combining-buffer data bank 1 that its sign-off ``ir`` check also names.
+The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
+
+3. Run at commit cfcb4e6
+========================
+
+The clone of section 4 was brought to commit cfcb4e6, whose slice ECO
 scripts are those of commit dc53994 again, and ``make signoff`` was
 started at 04:04 UTC on 2026-12-27. Every slice stage before the ECO was
 skipped as unchanged in content, so the slice is the routed trial
@@ -89,10 +210,10 @@ and setup at SS by 34.3 ps from the input ``wr0_bvalid`` into
 sign-off reads its worst setup, +2.0 ps. The target failed on
 ``flat-timing`` and ``signoff-top``.
 
-2. Run at commit 2a4ed3f (stopped in the slice's ECO)
+4. Run at commit 2a4ed3f (stopped in the slice's ECO)
 =====================================================
 
-The clone of section 3 was brought to commit 2a4ed3f, which splits
+The clone of section 5 was brought to commit 2a4ed3f, which splits
 clock-gate copies at macros and gave the slice's ECO the dont-use list
 and the SDC read after the extraction. ``make signoff`` started at 02:18
 UTC on 2026-12-27. The slice's tree, global route and detailed route ran
@@ -109,10 +230,10 @@ Both were taken back in the next commit, which keeps the clock-gate
 split, and ``make signoff`` was started again in the clone from the
 slice's ECO. That run had not finished when this record was written.
 
-3. Run at commit dc53994
+5. Run at commit dc53994
 ========================
 
-The clone of the run at f8afe0c (section 4) was brought to commit
+The clone of the run at f8afe0c (section 6) was brought to commit
 dc53994, whose top ECO reads the dont-use list, routes the whole top
 again and reads the SDC on the extraction (run record of the top's
 routing, hold ECO with the dont-use list and a full route). ``make
@@ -169,10 +290,10 @@ behind ``wr0_wready``, whose input delay counts from a slice register
 in the flat netlist; hold is met at every corner); drop over both
 levels (fail: VSS 3.027% at slice 0 and 3.022% at slice 4).
 
-4. Run at commit f8afe0c
+6. Run at commit f8afe0c
 ========================
 
-The clone of the run at e5a7025 (section 5) was brought to commit
+The clone of the run at e5a7025 (section 7) was brought to commit
 fab7a96, which widened the top's hold ECO (run record of the top's
 routing, hold ECO with a wider margin), and ``make signoff`` was started
 at 17:43 UTC on 2026-12-26. Every stage before the ECO was skipped as
@@ -194,23 +315,23 @@ f8afe0c           19:12    ECO withdrawn at 20:14 after three route attempts; th
 ================= ======== ==================================================================
 
 With the ECO withdrawn, the final stage wrote the routed top of the run
-at e5a7025 again, so the layouts, and every figure of section 5, are
+at e5a7025 again, so the layouts, and every figure of section 7, are
 unchanged. The run ended at 21:18 (2 h 6 min from its last start, of
 which the ECO took 62 minutes and the top's sign-off about 51, set by
 DRC at 50.5).
 
 The target failed on ``flat-timing`` and ``ir-drop`` with the figures of
-section 5.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
+section 7.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
 checks passed; ``slack``, ``ir`` and ``rtl`` open). The top's whole run
 now ends ``SIGNOFF OPEN``: 27 checks passed, and ``slack`` (hold
 -4.7 ps at FF on 11 scan inputs, setup +2.7 ps at SS), ``ir`` (3.05% and
 3.33%) and ``levels`` are open on their pending rows. ``record`` passes,
 since the recorded figures were renewed from the run at e5a7025.
 
-5. Run at commit e5a7025
+7. Run at commit e5a7025
 ========================
 
-The run took place in the clone of the run at a163c43 (section 6),
+The run took place in the clone of the run at a163c43 (section 8),
 whose ``build/`` folder still held that run's slice and top. The clone
 was brought to commit a06f9c7 and ``make signoff`` was started at 13:07
 UTC on 2026-12-26: every slice stage before the views was skipped as
@@ -244,7 +365,7 @@ which DRC 47.5.
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-5.1 Slice
+7.1 Slice
 ---------
 
 The slice is the layout of the run at a163c43; only its views were
@@ -253,7 +374,7 @@ whole run ended ``SIGNOFF OPEN``: 24 checks passed, and ``slack``
 (-8.2 ps at SS on 2 endpoints), ``ir`` (0.99% and 1.19%) and ``rtl``
 (247 registers under other names) are open on their pending rows.
 
-5.2 Top
+7.2 Top
 -------
 
 The table compares the top with the one of the run at a163c43.
@@ -286,7 +407,7 @@ coverage, mutants and gatesim pass. The recorded figures were renewed
 from this run afterwards (``signoff run signoff/csr_top.toml --only
 exceptions,power,slack,placement --record``).
 
-5.3 Own checks
+7.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -308,7 +429,7 @@ scan shift              pass         slice 5 of 5 chains, top 41 of 41 chains (5
 four-state reset        pass         no control output unknown
 ======================= ============ ==============================================================
 
-5.4 Outcome
+7.4 Outcome
 -----------
 
 The two flat misses that this run was aimed at are gone: the spine's
@@ -322,7 +443,7 @@ registers now sit later; and the insertion delay (608.09 against
 hand-off. ``runs/csr_top_final.png`` is drawn from it (``make
 picture-final-top`` in the clone).
 
-6. Run at commit a163c43
+8. Run at commit a163c43
 ========================
 
 A fresh clone of commit 32387e0 was made on 2026-12-26 with an empty
@@ -343,7 +464,7 @@ beside it, so the lock check was not applicable there.
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-6.1 Slice
+8.1 Slice
 ---------
 
 The slice's whole run ended ``SIGNOFF OPEN``: 23 checks passed, and
@@ -369,7 +490,7 @@ were recorded from this slice afterwards (``signoff run
 signoff/csr_slice.toml --only exceptions,power,slack,placement
 --record``).
 
-6.2 Top
+8.2 Top
 -------
 
 The top was built on the new grid (M8 and M9 mesh 2.0 um, M7 straps at
@@ -400,7 +521,7 @@ mutants (90.0% and 100%) and gatesim pass. The top has 40,108 cells
 after synthesis, 54,321 placed cells and 9,255.3 um2 of cell area. Its
 pending rows and recorded figures were brought to this layout afterwards.
 
-6.3 Own checks
+8.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -436,7 +557,7 @@ The slice's own tree reaches its latest register 293.1 ps after its
 250 ps share of the insertion budget; that miss is listed as
 ``slice_insertion``.
 
-6.4 Outcome
+8.4 Outcome
 -----------
 
 The slice and the top of this run were the hand-off layouts until the
@@ -448,7 +569,7 @@ picture-final-slice`` and ``make picture-final-top`` in the clone). Against the 
 gained the slew and clock slew limits and 1 point of drop at each rail,
 and lost 44 ps of flat setup and 8 ps of insertion delay.
 
-7. Earlier run at commit b153cc3
+9. Earlier run at commit b153cc3
 ================================
 
 ``make signoff`` was started in a fresh clone of commit b153cc3, with an

@@ -180,8 +180,9 @@ do-eco-top:
 # Setup repair by threshold swaps
 # ======================================================================
 
-# The hold ECO's route took 3 ps of setup from four ingress paths at SS
-# (make signoff at commit 67a58bd). The swaps need no routing, and are
+# The routed top missed setup at SS by 9.9 ps, and the hold ECO's
+# repair and route left 3.0 ps on four ingress paths (make signoff at
+# commit 67a58bd). The swaps need no routing, and are
 # timed on the extracted parasitics; a last extraction reports the
 # result (5_6_check_input.rpt). The final stage reads 5_route.odb, so
 # the swapped top takes its place.

@@ -8,60 +8,57 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 `u_slice_0` to `u_slice_7`) sit in two rows about the spine of the top
 (`csr_top`), in ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** Both levels are at GDS. The hand-off
-slice and top were built by `make signoff` at commit cfcb4e6 (run record
-`runs/make_signoff.rst`). Since then the degree counter's increment was
-rewritten (commit b8f8ed9) and the slice is synthesized with its
-register arrays at their own width (commit 1e2e37e). The slice of
-1e2e37e, built from a clean clone and signed off alone, meets setup
-(+5.4 ps at SS), hold (+1.1 ps at FF), DRC, LVS, `equiv` and `rtl`, and
-misses only its static drop share. `make signoff` has not yet run at
-1e2e37e, so the top has not been built on that slice, and the top's
-GDS holds the slice of cfcb4e6, which missed setup by 13.9 ps. The top
-of cfcb4e6 meets setup (+2.0 ps) and hold (+7.0 ps) after its hold
-ECO, together with slew, clock slew, DRC, LVS, `equiv`, `rtl` and the
-power ratios, and misses its static drop share. Over both levels,
-insertion delay, flat hold and the drop on the specification's basis
-are met; skew and flat setup at one input miss. All misses are listed
-in `signoff/pending` and below. The RTL is frozen at commit 7bc3732;
-four changes since then are listed under RTL freeze.
+**The design is not signed off.** Both levels are at GDS. The latest
+layouts whose whole sign-off has ended come from `make signoff` at
+commit 67a58bd (run record `runs/make_signoff.rst`, section 2). Its
+slice meets setup (+5.4 ps at SS), hold (+1.1 ps at FF), DRC, LVS,
+`equiv` and `rtl`, and misses only its static drop share. Its top meets
+hold (+5.5 ps at FF), slew, clock slew, DRC, LVS, `equiv`, `rtl` and
+the power ratios, and misses setup by 3.0 ps at SS on four ingress
+paths and its drop share. Commit ce91cd6 adds a threshold-swap stage
+after the top's hold ECO, which on that layout made 26 swaps and brings
+the top's final report to +11.8 ps at SS; its `make signoff` was
+started but had not ended when this was written. Over both levels,
+insertion delay and flat hold are met; skew, flat setup at one input
+and the drop over both levels on VDD (3.168% against 3%) miss. All
+misses are listed in `signoff/pending` and below. The RTL is frozen at
+commit 7bc3732; four changes since then are listed under RTL freeze.
 
 ![Routed top: two rows of four slices about the spine, top-level wiring shown](runs/csr_top_final.png)
 
 ## Targets and results
 
 The table compares each target of the specification with the latest
-measured figure and names the run that gave it. Layout figures come from
-the run of `make signoff` at commit cfcb4e6 (2026-12-27) and the
-sign-off runs on its layouts; the RTL figures from the same runs'
-sign-off. Where the slice of commit 1e2e37e gives a figure of its own,
-from its build in a clean clone and its whole sign-off run, that figure
-follows. The run records are in `runs/`.
+measured figure and names the run that gave it. Layout and RTL figures
+come from the run of `make signoff` at commit 67a58bd (2026-12-27),
+its whole `signoff run` at each level and its own checks. Where the top
+of commit ce91cd6 gives a figure of its own from its final report, that
+figure follows. The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, pass one | at least 7,920 edges / 1,000 cycles | 8,000 | bench `workload` (RTL) |
 | throughput, pass two | at least 7,920 edges / 1,000 cycles | 8,000 | bench `workload` (RTL) |
 | bench runs | all pass | 11 of 11 at both levels | whole `signoff run`, each level |
-| mutants | 85% of 30, 70% of 20 | slice 28 of 30 (93.3%), 20 of 20; top 27 of 30 (90.0%, 3 proved equivalent), 20 of 20 | whole `signoff run`, each level |
+| mutants | 85% of 30, 70% of 20 | slice 27 of 30 (90.0%), 20 of 20; top 27 of 30 (90.0%, 3 proved equivalent), 20 of 20 | whole `signoff run`, each level |
 | coverage | 90% lines and branches | slice 99.4% / 99.5%, top 99.5% / 99.1% | whole `signoff run`, each level |
 | gate-level runs | pass from random and all-ones starts | 14 of 14 at each level | whole `signoff run`, each level |
 | top size | plan 17,000 cells, ceiling 34,000 x 1.5 | 40,108 cells after synthesis | whole `signoff run`, top |
-| flops behind a clock gate | at least 95% each level | slice 98.9%, top 97.7%; slice of 1e2e37e 98.9% | `scripts/check_cells.py` on the final netlists |
-| SLVT share | at most 28% each level | slice 6.7%, top 3.2%; slice of 1e2e37e 5.8% | `scripts/check_cells.py` on the final netlists |
-| slice setup | no negative slack | -13.9 ps at SS (3 endpoints); slice of 1e2e37e +5.4 ps | whole `signoff run`, slice |
-| slice hold | no negative slack | +0.6 ps at FF; slice of 1e2e37e +1.1 ps | whole `signoff run`, slice |
-| top setup | no negative slack | +2.0 ps at SS | whole `signoff run`, top |
-| top hold | no negative slack | +7.0 ps at FF | whole `signoff run`, top |
+| flops behind a clock gate | at least 95% each level | slice 98.9%, top 97.7% | `scripts/check_cells.py` on the final netlists |
+| SLVT share | at most 28% each level | slice 5.8%, top 3.2% | `scripts/check_cells.py` on the final netlists |
+| slice setup | no negative slack | +5.4 ps at SS | whole `signoff run`, slice |
+| slice hold | no negative slack | +1.1 ps at FF | whole `signoff run`, slice |
+| top setup | no negative slack | -3.0 ps at SS (4 endpoints); top of ce91cd6 +11.8 ps in its final report | whole `signoff run`, top; flow's final report |
+| top hold | no negative slack | +5.5 ps at FF | whole `signoff run`, top |
 | top slew and clock slew | 0.32 ns (slice inputs 0.2 ns), 60 ps | met | whole `signoff run`, top |
 | top global route | no overflow | 0 overflow | `make groute-top` in `make signoff` |
-| clock skew, both levels | at most 100 ps | 211.5 ps SS, 160.3 ps FF, 179.0 ps TT | `scripts/flat_timing.py` |
-| insertion to slice flops | at most 600 ps | 599.0 ps SS, 422.1 ps FF, 487.3 ps TT | `scripts/flat_timing.py` |
-| flat setup and hold | no negative slack | setup -34.3 ps SS (input `wr0_bvalid` into a write-port counter), hold +0.6 ps FF; across the boundary, setup +58.9 ps SS and hold +3.8 ps FF into the slices, +2.5 ps FF out of them | `scripts/flat_timing.py` |
+| clock skew, both levels | at most 100 ps | 194.3 ps SS, 145.8 ps FF, 162.5 ps TT | `scripts/flat_timing.py` |
+| insertion to slice flops | at most 600 ps | 592.0 ps SS, 411.5 ps FF, 477.5 ps TT | `scripts/flat_timing.py` |
+| flat setup and hold | no negative slack | setup -11.2 ps SS (input `wr1_wready` into a write-port clock gate), hold +1.1 ps FF; across the boundary, setup +65.2 ps SS and hold +7.9 ps FF into the slices, +7.0 ps FF out of them | `scripts/flat_timing.py` |
 | DRC and LVS | clean | clean at both levels | whole `signoff run`, each level |
-| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.898% VDD, 1.096% VSS (slice of 1e2e37e 1.259%, 0.961%); top 3.05% VDD, 3.32% VSS | whole `signoff run`, each level |
-| static IR drop over both levels | 3% at 1.25 x full load | 2.725% VDD, 2.912% VSS | `scripts/ir_drop.tcl` |
-| idle / two-slice power | 15% / 40% of full load | 7.6% / 32.7% (5.97 and 25.78 mW against 78.92 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
+| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 1.259% VDD, 0.961% VSS; top 3.04% VDD, 3.31% VSS | whole `signoff run`, each level |
+| static IR drop over both levels | 3% at 1.25 x full load | 3.168% VDD, 2.734% VSS | `scripts/ir_drop.tcl` |
+| idle / two-slice power | 15% / 40% of full load | 7.7% / 32.7% (6.01 and 25.50 mW against 78.02 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
 | control outputs known after reset | no unknown | none unknown | `scripts/fourstate.sh` (Icarus) |
 | scan shift | every chain | slice 5 of 5, top 41 of 41 (57,035 flops) | `scripts/scan_shift.py` on the final netlists |
 
@@ -70,58 +67,57 @@ follows. The run records are in `runs/`.
 Closed in `doc/design_review.rst` are the findings that the RTL runs
 cover, the reset cases on the final netlists of both levels (R3 to R5,
 S1), the top's routing congestion (R9) and the insertion delay (R11),
-which the layouts of commit cfcb4e6 meet at 599.0 ps. Open are the skew
-over both levels (R10) and the sign-off drop shares (R12). The misses
-are listed with their figures and causes in `signoff/pending`. The main
-ones are:
+which the layouts of commit 67a58bd meet at 592.0 ps. Open are the skew
+over both levels (R10) and the drop (R12). The misses are listed with
+their figures and causes in `signoff/pending`. The main ones are:
 
-- Skew over both levels misses by about 112 ps at SS. The slice's own
-  tree spans 111.3 ps after routing, and the top's drain-chain
+- Skew over both levels misses by about 94 ps at SS. The slice's own
+  tree spans 104.6 ps after routing, and the top's drain-chain
   registers run ahead of the slices' median latency (run records of
-  flat timing and of the slice's routing, section 10).
+  flat timing and of the slice's routing, section 12).
+- The top of commit 67a58bd misses setup by 3.0 ps at SS on four
+  ingress paths, left by its hold ECO's repair and route. Commit
+  ce91cd6 adds a threshold-swap stage after that ECO (26 swaps, +11.8
+  ps in the top's final report), whose whole sign-off had not ended
+  when this was written.
 - Flat timing meets hold at every corner and in both modes. It misses
-  setup by 34.3 ps at SS on the input `wr0_bvalid` into a write-port
-  counter, whose budget counts from a slice register in the flat
-  netlist; the top alone meets it by 2.0 ps.
-- The hand-off slice misses setup by 13.9 ps from degree-counter bank
-  0, where synthesis had mapped the increment's carry as a chain of OR
-  gates because it sees the RAM's data at the clock edge. The increment
-  is now written by groups of four with kept group terms, and the slice
-  of 1e2e37e meets setup and hold in its own whole run (run records of
-  the RTL changes after the freeze, section 4, and of the slice's
-  routing, section 12). The top has not been built on it yet.
-- Static drop: the project's script meets 3% over both levels (2.725%
-  on VDD, 2.912% on VSS). The sign-off shares are missed: the top's is
-  3.05% and 3.32% against 1.9%, the slice's 0.898% and 1.096% against
-  0.5%, at row ends beside the macros; denser M5 straps over the whole
-  slice cost 60 to 120 ps of setup after routing.
+  setup by 11.2 ps at SS on the input `wr1_wready` into a write-port
+  clock gate, whose budget counts from a slice register in the flat
+  netlist. The top alone meets it.
+- Static drop: the project's script misses 3% over both levels on VDD
+  (3.168%, VSS 2.734%), because the slice of commit 1e2e37e drops
+  1.574% alone at a row end beside combining-buffer data bank 1. The
+  sign-off shares are missed too: the top's is 3.04% and 3.31% against
+  1.9%, the slice's 1.259% and 0.961% against 0.5%. Denser M5 straps
+  over the whole slice cost 60 to 120 ps of setup after routing.
+- The top's `record` check fails 4,740 excepted endpoints against a
+  recorded 4,738, although the command states a 2% tolerance. This is
+  listed as a fault of the command, with the comparison by hand
+  standing in.
 - The slice's timing views give each output its latest path, so at FF
   the top alone reads paths from a slice up to 21 ps better than flat
   timing does. The top's hold ECO derates the slice arcs early to 0.88
   for its repair, and a user of the views must allow the same margin.
 - The slice's ECO script sets no dont-use list, so its hold repair took
-  delay cells that the flow bars: the hand-off slice holds 459
-  `HB4xp67` cells and the slice of 1e2e37e 385, which sign-off passes.
-  The top's ECO reads the list and its layout holds none.
-- `equiv` and `rtl` pass at the top. The hand-off slice's `rtl` miss is
-  the register naming of widened arrays. The slice is now synthesized
-  with its arrays at their own width, and the slice of 1e2e37e passes
-  `rtl`.
+  delay cells that the flow bars: the slice of 1e2e37e holds 385
+  `HB4xp67` cells, which sign-off passes. The top's ECO reads the list
+  and its layout holds none.
+- Three mutants survive at each level. One of them, in the degree
+  counter's group carry, needs a case with a vertex of 1,024 or more
+  edges, which has not been written (`runs/bench.rst`).
 - The top is 2.4 times its planned size, mostly in the drain chains.
 
-`make signoff` ran at commit cfcb4e6 (run record `runs/make_signoff.rst`)
-in the clone of the earlier runs, where every stage whose inputs were
-unchanged in content was skipped. It rebuilt the slice from its ECO and
-the top from synthesis (about 5 h of run time over two starts,
-since the first was cut), ran the slice's and the top's whole
-`signoff run` and every own check. It failed on flat timing (skew and
-one input's setup) and on the top's sign-off, whose only failure was
-the `record` check on one recorded count. The recorded figures of both
-levels were renewed from these layouts. The top's whole run on them was
-started again but did not finish before its machine was replaced, so
-its verdict is not known. At commit 1e2e37e only the slice has been
-built (`make views-slice` in a clean clone) and signed off, and its
-recorded figures were renewed from that run.
+`make signoff` ran at commit 67a58bd (run record `runs/make_signoff.rst`,
+section 2) in the clone where the slice of 1e2e37e had been built, so
+every slice stage was skipped as unchanged in content. It built the top
+from its global route on (the earlier stages had run there on the same
+content), ran both levels' whole `signoff run` and every own check in
+5 h 28 min, and failed on flat timing, on the top's sign-off (setup and
+`record`) and on the drop over both levels. A rebuild at the same
+commit from an empty build folder gave the same slice netlist and views
+and the same top up to its clock tree, and was stopped at the top's
+global route. `make signoff` at commit ce91cd6 was started in a copy of
+that clone and had not ended when this was written.
 `make ci` passed on commit f47a6ae in a clean clone with an empty HOME
 (20 min 30 s, beside a slice sign-off and a top build on the same
 machine).
