@@ -19,12 +19,37 @@ The clone of section 2, with its build, was copied, brought to commit
 ce91cd6 and ``make swap-top`` run there, then ``make signoff`` was
 started at 21:33 UTC on 2026-12-27. Every stage before the swap pass
 was skipped as unchanged in content, so the slice and the top up to its
-hold ECO are those of section 2. The swap pass made 26 swaps (setup at
-SS from -3.0 to +16.1 ps on the check extraction, hold at FF +5.5 ps in
-both modes), and the top's final report reads setup +11.8 ps at SS and
-hold +5.5 ps at FF. The slice's and the top's whole runs and the own
-checks had not ended when this record was written, so the run's
-verdicts are not known here.
+hold ECO are those of section 2. The swap pass read the ECO's database
+on its own extraction::
+
+  ECO swap start: setup -3.0 ps at slow, hold 5.5 ps at fast
+  ECO swap round 1: 26 cells, setup 16.1 ps, 13 paths were under 5.0 ps
+  ECO swap end: 26 threshold swaps, setup 16.1 ps at slow, hold 5.5 ps
+                at fast, 5.5 ps in shift
+
+The top's whole run now meets setup and hold in both modes. The table
+gives its worst slack by mode and corner.
+
+====== ======= ============ ============
+mode   corner  setup (ps)   hold (ps)
+====== ======= ============ ============
+func   SS      +16.0        +20.4
+func   FF      +188.8       +5.5
+shift  SS      +222.9       +20.4
+shift  FF      +601.9       +5.5
+====== ======= ============ ============
+
+The slice's whole run ended ``SIGNOFF OPEN`` with ``ir`` alone open, as
+in section 2. SLVT at the top rose from 3.2% to 3.3% (1,865 cells), and
+the flops behind clock gates stay at 97.7%. Flat timing gave the
+figures of section 2 at every corner, to 0.1 ps, and failed on the same
+skew and the same input's setup.
+
+The top's DRC, the scan shift of the top, the drop over both levels
+and the run's verdict had not ended when this record was written. The
+power ratios are 7.7% idle (6.009 mW) and 32.7% two slices (25.500 mW)
+of the full-load 78.021 mW, and the slice's scan shift passes 5 of 5
+chains.
 
 2. Run at commit 67a58bd
 ========================
