@@ -148,4 +148,5 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 69   make signoff at 67a58bd         top      sign-off     -3.0      -7.7       +5.5      0          0     9,535        ``make_signoff.rst``
 70   threshold swaps after the hold  top      final        +11.8     0          +5.5      \-         \-    9,535        ``make_signoff.rst``
      ECO (ce91cd6), flow's report
+71   make signoff at ce91cd6         top      sign-off     +16.0     0          +5.5      0          0     9,535        ``make_signoff.rst``
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

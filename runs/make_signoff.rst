@@ -8,9 +8,8 @@ Run record: make signoff from a clean checkout
 ==============================================
 
 Nine runs are recorded here, the latest one first. The slice and top
-of the run at 67a58bd (section 2) are the latest layouts whose whole
-run has ended. The run at ce91cd6 (section 1) adds the top's swap pass
-to them.
+of the run at ce91cd6 (section 1) are the layouts that the project
+hands off.
 
 1. Run at commit ce91cd6
 ========================
@@ -45,11 +44,18 @@ the flops behind clock gates stay at 97.7%. Flat timing gave the
 figures of section 2 at every corner, to 0.1 ps, and failed on the same
 skew and the same input's setup.
 
-The top's DRC, the scan shift of the top, the drop over both levels
-and the run's verdict had not ended when this record was written. The
-power ratios are 7.7% idle (6.009 mW) and 32.7% two slices (25.500 mW)
-of the full-load 78.021 mW, and the slice's scan shift passes 5 of 5
-chains.
+The run ended at 23:55 (2 h 22 min). The top's whole run ended
+``SIGNOFF FAIL csr_top (not signed off): 27 passed; failed: record;
+open: ir, levels``, where ``record`` failed on the same count as in
+section 2 (4,740 excepted endpoints against a recorded 4,738), which
+is listed as a fault of the command. DRC took 97 minutes of it. The own
+checks gave: gated flops 98.9% and 97.7%, SLVT 5.8% and 3.3% (pass);
+power ratios 7.7% idle (6.009 mW) and 32.7% two slices (25.500 mW) of
+the full-load 78.021 mW (pass); scan shift 5 of 5 and 41 of 41 chains
+(pass); four-state reset (pass); flat timing (fail, as in section 2);
+the drop over both levels (fail, 3.168% on VDD at slice 6 and 2.734%
+on VSS, as in section 2). The target failed on ``flat-timing``,
+``signoff-top`` and ``ir-drop``.
 
 2. Run at commit 67a58bd
 ========================

@@ -8,21 +8,18 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 `u_slice_0` to `u_slice_7`) sit in two rows about the spine of the top
 (`csr_top`), in ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** Both levels are at GDS. The latest
-layouts whose whole sign-off has ended come from `make signoff` at
-commit 67a58bd (run record `runs/make_signoff.rst`, section 2). Its
-slice meets setup (+5.4 ps at SS), hold (+1.1 ps at FF), DRC, LVS,
-`equiv` and `rtl`, and misses only its static drop share. Its top meets
-hold (+5.5 ps at FF), slew, clock slew, DRC, LVS, `equiv`, `rtl` and
-the power ratios, and misses setup by 3.0 ps at SS on four ingress
-paths and its drop share. Commit ce91cd6 adds a threshold-swap stage
-after the top's hold ECO, which on that layout made 26 swaps and brings
-the top's final report to +11.8 ps at SS; its `make signoff` was
-started but had not ended when this was written. Over both levels,
-insertion delay and flat hold are met; skew, flat setup at one input
-and the drop over both levels on VDD (3.168% against 3%) miss. All
-misses are listed in `signoff/pending` and below. The RTL is frozen at
-commit 7bc3732; four changes since then are listed under RTL freeze.
+**The design is not signed off.** Both levels are at GDS. The hand-off
+layouts come from `make signoff` at commit ce91cd6 (run record
+`runs/make_signoff.rst`, section 1). The slice meets setup (+5.4 ps at
+SS), hold (+1.1 ps at FF), DRC, LVS, `equiv` and `rtl`, and misses only
+its static drop share. The top meets setup (+16.0 ps at SS) and hold
+(+5.5 ps at FF) in both modes, slew, clock slew, DRC, LVS, `equiv`,
+`rtl` and the power ratios, and misses its static drop share; its whole
+run ended FAIL only on the record check's excepted-endpoint count (4,740 against a recorded 4,738), listed as a fault of the command. Over both levels, insertion delay and flat hold
+are met; skew, flat setup at one input and the drop over both levels on
+VDD (3.168% against 3%) miss. All misses are listed in
+`signoff/pending` and below. The RTL is frozen at commit 7bc3732; four
+changes since then are listed under RTL freeze.
 
 ![Routed top: two rows of four slices about the spine, top-level wiring shown](runs/csr_top_final.png)
 
@@ -30,10 +27,10 @@ commit 7bc3732; four changes since then are listed under RTL freeze.
 
 The table compares each target of the specification with the latest
 measured figure and names the run that gave it. Layout and RTL figures
-come from the run of `make signoff` at commit 67a58bd (2026-12-27),
-its whole `signoff run` at each level and its own checks. Where the top
-of commit ce91cd6 gives a figure of its own from its final report, that
-figure follows. The run records are in `runs/`.
+come from the run of `make signoff` at commit ce91cd6 (2026-12-27),
+its whole `signoff run` at each level and its own checks, and equal
+those of the run at 67a58bd except where the top's swap stage moved
+them. The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,10 +42,10 @@ figure follows. The run records are in `runs/`.
 | gate-level runs | pass from random and all-ones starts | 14 of 14 at each level | whole `signoff run`, each level |
 | top size | plan 17,000 cells, ceiling 34,000 x 1.5 | 40,108 cells after synthesis | whole `signoff run`, top |
 | flops behind a clock gate | at least 95% each level | slice 98.9%, top 97.7% | `scripts/check_cells.py` on the final netlists |
-| SLVT share | at most 28% each level | slice 5.8%, top 3.2% | `scripts/check_cells.py` on the final netlists |
+| SLVT share | at most 28% each level | slice 5.8%, top 3.3% | `scripts/check_cells.py` on the final netlists |
 | slice setup | no negative slack | +5.4 ps at SS | whole `signoff run`, slice |
 | slice hold | no negative slack | +1.1 ps at FF | whole `signoff run`, slice |
-| top setup | no negative slack | -3.0 ps at SS (4 endpoints); top of ce91cd6 +11.8 ps in its final report | whole `signoff run`, top; flow's final report |
+| top setup | no negative slack | +16.0 ps at SS (-3.0 ps at 67a58bd, before the swap stage) | whole `signoff run`, top |
 | top hold | no negative slack | +5.5 ps at FF | whole `signoff run`, top |
 | top slew and clock slew | 0.32 ns (slice inputs 0.2 ns), 60 ps | met | whole `signoff run`, top |
 | top global route | no overflow | 0 overflow | `make groute-top` in `make signoff` |
@@ -75,11 +72,6 @@ their figures and causes in `signoff/pending`. The main ones are:
   tree spans 104.6 ps after routing, and the top's drain-chain
   registers run ahead of the slices' median latency (run records of
   flat timing and of the slice's routing, section 12).
-- The top of commit 67a58bd misses setup by 3.0 ps at SS on four
-  ingress paths, left by its hold ECO's repair and route. Commit
-  ce91cd6 adds a threshold-swap stage after that ECO (26 swaps, +11.8
-  ps in the top's final report), whose whole sign-off had not ended
-  when this was written.
 - Flat timing meets hold at every corner and in both modes. It misses
   setup by 11.2 ps at SS on the input `wr1_wready` into a write-port
   clock gate, whose budget counts from a slice register in the flat
@@ -110,17 +102,18 @@ their figures and causes in `signoff/pending`. The main ones are:
 `make signoff` ran at commit 67a58bd (run record `runs/make_signoff.rst`,
 section 2) in the clone where the slice of 1e2e37e had been built, so
 every slice stage was skipped as unchanged in content. It built the top
-from its global route on (the earlier stages had run there on the same
-content), ran both levels' whole `signoff run` and every own check in
-5 h 28 min, and failed on flat timing, on the top's sign-off (setup and
-`record`) and on the drop over both levels. A rebuild at the same
-commit from an empty build folder gave the same slice netlist and views
-and the same top up to its clock tree, and was stopped at the top's
-global route. `make signoff` at commit ce91cd6 was started in a copy of
-that clone and had not ended when this was written.
-`make ci` passed on commit f47a6ae in a clean clone with an empty HOME
-(20 min 30 s, beside a slice sign-off and a top build on the same
-machine).
+from its global route on, ran both levels' whole `signoff run` and
+every own check in 5 h 28 min, and failed on flat timing, on the top's
+sign-off (setup and `record`) and on the drop over both levels. A
+rebuild at the same commit from an empty build folder gave the same
+slice netlist and views and the same top up to its clock tree, and was
+stopped at the top's global route. `make signoff` then ran at commit
+ce91cd6 (section 1) in a copy of that clone, where only the top's swap
+stage and the stages after it ran. It failed on flat timing, on the
+top's sign-off (FAIL only on the record check's excepted-endpoint count (4,740 against a recorded 4,738), listed as a fault of the command) and on the drop over both levels; the
+top's DRC took 97 minutes.
+`make ci` passed on commit 6aeefd8 in a clean clone with an empty HOME
+(22 min 9 s, beside a top sign-off on the same machine).
 
 ## RTL freeze
 
