@@ -14,9 +14,10 @@ layouts come from `make signoff` at commit ce91cd6 (run record
 SS), hold (+1.1 ps at FF), DRC, LVS, `equiv` and `rtl`, and misses only
 its static drop share. The top meets setup (+16.0 ps at SS) and hold
 (+5.5 ps at FF) in both modes, slew, clock slew, DRC, LVS, `equiv`,
-`rtl` and the power ratios, and misses its static drop share; its whole
-run ended FAIL only on the record check's excepted-endpoint count (4,740 against a recorded 4,738), listed as a fault of the command. Over both levels, insertion delay and flat hold
-are met; skew, flat setup at one input and the drop over both levels on
+`rtl` and the power ratios, and misses its static drop share. Its
+whole run ended FAIL only on the record check's excepted-endpoint count
+(4,740 against a recorded 4,738), listed as a fault of the command.
+Over both levels, insertion delay and flat hold are met; skew, flat setup at one input and the drop over both levels on
 VDD (3.168% against 3%) miss. All misses are listed in
 `signoff/pending` and below. The RTL is frozen at commit 7bc3732; four
 changes since then are listed under RTL freeze.
@@ -110,7 +111,8 @@ slice netlist and views and the same top up to its clock tree, and was
 stopped at the top's global route. `make signoff` then ran at commit
 ce91cd6 (section 1) in a copy of that clone, where only the top's swap
 stage and the stages after it ran. It failed on flat timing, on the
-top's sign-off (FAIL only on the record check's excepted-endpoint count (4,740 against a recorded 4,738), listed as a fault of the command) and on the drop over both levels; the
+top's sign-off (only the record check's count, listed as a fault of
+the command) and on the drop over both levels; the
 top's DRC took 97 minutes.
 `make ci` passed on commit 6aeefd8 in a clean clone with an empty HOME
 (22 min 9 s, beside a top sign-off on the same machine).
