@@ -274,6 +274,58 @@ def case_same_bank():
                 config, close(interleave(lists)), close(interleave(second)))
 
 
+def heavy_edges(rng, first, owner, bank, degree, gaps):
+    """degree edges of one vertex in the given bank, and four edges a gap on vertices of the other banks."""
+    base = first + owner * model.PER_SLICE
+    vertex = 4 * rng.randrange(64, 192) + bank
+    others = [other for other in range(model.PER_SLICE) if other % 4 != bank]
+    heavy = [(base + vertex, rng.getrandbits(32)) for _ in range(degree)]
+    light = [(base + rng.choice(others), rng.getrandbits(32)) for _ in range(4 * gaps)]
+    return heavy, light
+
+
+def gapped(rng, heavy, light, crossing, after_gap):
+    """Runs of the heavy vertex with four light edges between them, heavy[crossing] opening a run when after_gap."""
+    gaps = len(light) // 4
+    if after_gap:
+        cuts = rng.sample([index for index in range(1, len(heavy)) if index != crossing], gaps - 1) + [crossing]
+    else:
+        cuts = rng.sample([index for index in range(1, len(heavy)) if abs(index - crossing) > 8], gaps)
+    edges, start = [], 0
+    for number, cut in enumerate(sorted(cuts)):
+        edges.extend(heavy[start:cut])
+        edges.extend(light[4 * number:4 * number + 4])
+        start = cut
+    return edges + heavy[start:]
+
+
+def two_lanes(slice_lists):
+    """Beat i carries edges 2i and 2i + 1 of list j in lanes 2j and 2j + 1."""
+    return interleave([edges[half::2] for edges in slice_lists for half in (0, 1)], rotate=False)
+
+
+def case_high_degree():
+    rng = random.Random(23)
+    config = model.Config(0x0014_0000, 0x0000_0C00, 0x0054_0000, 0x0055_0000, 0x0056_0000)
+    first = config.first_vertex
+
+    # One heavy vertex in each of slices 0, 3, 4 and 7, each in another
+    # bank. The edge that finds count 1,023 in pass one or cursor 1,023 in
+    # pass two reads its bank after a gap or takes the value forwarded
+    # within a run, in all four pairings over the two passes.
+    plan = [(0, 0, True, True), (3, 1, True, False), (4, 2, False, True), (7, 3, False, False)]
+    first_pass, second_pass = [], []
+    for owner, bank, gap_one, gap_two in plan:
+        heavy, light = heavy_edges(rng, first, owner, bank, rng.randint(1100, 1200), 24)
+        offset = sum(1 for source, _ in light if source < heavy[0][0])
+        first_pass.append(gapped(rng, heavy, light, 1023, gap_one))
+        rng.shuffle(heavy)
+        rng.shuffle(light)
+        second_pass.append(gapped(rng, heavy, light, 1023 - offset, gap_two))
+    return Case("high_degree", "one vertex of degree 1,100 to 1,200 in four slices and banks, two edges a slice per beat",
+                config, close(two_lanes(first_pass)), close(two_lanes(second_pass)))
+
+
 def case_small():
     rng = random.Random(16)
     config = model.Config(0x0000_2000, 0x0000_0100, 0x0040_0000, 0x0041_0000, 0x0042_0000)
@@ -333,6 +385,7 @@ def all_cases():
         case_random_hot(),
         case_crowded(),
         case_same_bank(),
+        case_high_degree(),
         case_small(),
         case_runs(),
         case_errors("errors_a", 17, 0x0000_6000, (0x0070_0000, 0x0071_0000, 0x0072_0000), (True, False)),

@@ -79,9 +79,16 @@ there are not of the kinds above:
 
 * A stuck bit 8 in the degree counter's group term for its carry
   (``&read_old[4*g +: 2]``, written at commit b8f8ed9) needs a vertex
-  whose count passes 1,023 in one window, and no case holds a vertex
-  with 1,024 edges. A case with one such vertex is the better test that
-  this survivor calls for, and it has not been written yet.
+  whose count passes 1,023 in one window. The case ``high_degree`` in
+  the ``random`` run now holds four, one in each of slices 0, 3, 4 and 7
+  and in each counter bank, with 1,121 to 1,199 edges. Their counts pass
+  1,023 in pass one and their cursors in pass two. The edge that carries
+  into bit 10 reads its bank after a gap for two of them in each pass
+  and takes a forwarded value within a run for the other two. With the
+  bit stuck in a copy of the RTL, the ``random`` run fails at the closing
+  row pointer (``00000fae``, expected ``00001fae``), while the other runs
+  and the other cases pass. The ``mutants`` check has not been run again
+  since the case was added.
 * The slice's overflow flag with its reset inverted is not seen, since
   no case sets ``OVERFLOW``.
 * The clock of the ring chain's last lockup latch stuck at 0 changes

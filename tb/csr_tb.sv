@@ -1005,6 +1005,7 @@ module csr_tb;
 
       run_window("random_hot");
       run_window("same_bank");
+      run_window("high_degree");
 
       // Each burst of pass two meets both ports stopped for a while
       load_case("crowded");

@@ -96,8 +96,10 @@ their figures and causes in `signoff/pending`. The main ones are:
   `HB4xp67` cells, which sign-off passes. The top's ECO reads the list
   and its layout holds none.
 - Three mutants survive at each level. One of them, in the degree
-  counter's group carry, needs a case with a vertex of 1,024 or more
-  edges, which has not been written (`runs/bench.rst`).
+  counter's group carry, needed a vertex of 1,024 or more edges. The
+  bench's case `high_degree` now holds four and fails with that mutant
+  in a copy of the RTL, but the `mutants` check has not been run again
+  (`runs/bench.rst`).
 - The top is 2.4 times its planned size, mostly in the drain chains.
 
 `make signoff` ran at commit 67a58bd (run record `runs/make_signoff.rst`,
