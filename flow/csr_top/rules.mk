@@ -42,9 +42,10 @@ ifndef TOP_FILES
 TOP_FILES := $(shell $(PYTHON) flow/csr_top/rtl_files.py designs/csr_top.json csr_slice)
 endif
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top swap-top final-top views-top signoff-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top trim-top eco-top swap-top final-top views-top signoff-top
 .PHONY: picture-top picture-final-top congestion-top bumps-top early-top
-.PHONY: do-synth-top do-floorplan-top do-place-top do-cts-top do-groute-top do-route-top do-eco-top do-swap-top do-final-top do-views-top
+.PHONY: do-synth-top do-floorplan-top do-place-top do-cts-top do-groute-top do-route-top do-trim-top do-eco-top do-swap-top
+.PHONY: do-final-top do-views-top
 
 # ======================================================================
 # Synthesis
@@ -138,6 +139,30 @@ do-route-top:
 	@grep -E "^\[INFO DRT-0199\]|Total wire length =|Total number of vias =" $(TOP_LOG)/5_2_route.log | tail -3
 
 # ======================================================================
+# Clock trims on the extracted routed top
+# ======================================================================
+
+# The trunks and the top's registers are balanced on estimated wires at
+# the clock tree stage. On the extraction, clock_trim.tcl brings the
+# slices' clk pins together and lifts the top's earliest registers
+# toward the slices' by threshold swaps in the tree, which need no
+# routing. The hold ECO follows on the trimmed top.
+TOP_TRIM          := $(TOP)/csr_top.trim.odb
+TOP_TRIM_HOOKS    := $(addprefix flow/csr_top/,eco_extract.tcl clock_trim.tcl) flow/lib/report.tcl flow/lib/scan.tcl
+TOP_TRIM_INPUTS    = $(TOP)/stamps/route $(TOP_CONFIG) $(TOP_TRIM_HOOKS) $(TOP_SDC) $(TOP_VIEWS)/slow.log
+
+trim-top: route-top
+	@$(call run_stage,$(TOP)/stamps/trim,$(TOP_TRIM_INPUTS),$(TOP_ORFS_WORDS),do-trim-top,$(TOP_TRIM))
+
+do-trim-top:
+	cp $(TOP_ROUTED) $(TOP_RESULT)/5_route.odb
+	rm -f $(TOP_RESULT)/5_3_trim.odb
+	@$(call top_eco_step,eco_extract,5_route.odb,5_3_trim)
+	@$(call top_eco_step,clock_trim,5_route.odb,5_3_trim)
+	@grep -E "^clock_trim: (slice|top|round|worst|[0-9]+ )" $(TOP_LOG)/5_3_trim_clock_trim.log
+	cp $(TOP_RESULT)/5_3_trim.odb $(TOP_TRIM)
+
+# ======================================================================
 # Hold ECO on the extracted routed top
 # ======================================================================
 
@@ -146,11 +171,11 @@ do-route-top:
 # of setup slack. The route of the new cells took up to 5 ps of hold
 # from the repair's estimate. The final stage reads
 # 5_route.odb, so the ECO's result takes its place. An ECO that does not
-# route clean is withdrawn by eco_hold.tcl, and the routed top is used.
+# route clean is withdrawn by eco_hold.tcl, and the trimmed top is used.
 TOP_ECO          := $(TOP)/csr_top.eco.odb
 TOP_ECO_HOOKS    := $(addprefix flow/csr_top/,eco_extract.tcl eco_hold.tcl) flow/lib/report.tcl
 TOP_ECO_MARGINS  := ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=5 ECO_SLICE_EARLY_DERATE=0.88
-TOP_ECO_INPUTS    = $(TOP)/stamps/route $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_SDC)
+TOP_ECO_INPUTS    = $(TOP)/stamps/trim $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_SDC)
 
 # $(call top_eco_step,SCRIPT[,INPUT_ODB,NAME])
 top_eco_step = echo "$(1): $(or $(2),5_route.odb) to $(or $(3),5_4_eco)"; \
@@ -158,11 +183,11 @@ top_eco_step = echo "$(1): $(or $(2),5_route.odb) to $(or $(3),5_4_eco)"; \
     RUN_SCRIPT=$(CURDIR)/flow/csr_top/$(1).tcl RUN_LOG_NAME_STEM=$(or $(3),5_4_eco)_$(1) > /dev/null || \
   { tail -20 $(TOP_LOG)/$(or $(3),5_4_eco)_$(1).log; exit 1; }
 
-eco-top: route-top
+eco-top: trim-top
 	@$(call run_stage,$(TOP)/stamps/eco,$(TOP_ECO_INPUTS),$(TOP_ORFS_WORDS) $(TOP_ECO_MARGINS),do-eco-top,$(TOP_ECO))
 
 do-eco-top:
-	cp $(TOP_ROUTED) $(TOP_RESULT)/5_route.odb
+	cp $(TOP_TRIM) $(TOP_RESULT)/5_route.odb
 	rm -f $(TOP_RESULT)/5_4_eco.odb
 	@$(call top_eco_step,eco_extract)
 	@sed -n '1,9p' $(TOP_REPORTS)/5_4_eco_input.rpt
@@ -171,8 +196,8 @@ do-eco-top:
 	@if [ -f $(TOP_RESULT)/5_4_eco.odb ]; then \
 	  cp $(TOP_RESULT)/5_4_eco.odb $(TOP_ECO); \
 	else \
-	  echo "eco-top: the ECO was withdrawn (see above), the routed top goes on unchanged"; \
-	  cp $(TOP_ROUTED) $(TOP_ECO); \
+	  echo "eco-top: the ECO was withdrawn (see above), the trimmed top goes on unchanged"; \
+	  cp $(TOP_TRIM) $(TOP_ECO); \
 	fi
 	cp $(TOP_ECO) $(TOP_RESULT)/5_route.odb
 

@@ -1,0 +1,290 @@
+# ----------------------------------------------------------------------
+# clock_trim.tcl             Clock tree trims on the routed top
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. lib scan.tcl]
+
+load_design $::env(ECO_INPUT) 5_route.sdc
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_NAME).spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# The trunks and the top's tree are balanced at the clock tree stage on
+# estimated wires. Routed and extracted, the slices' clk pins spread
+# over 40 ps at SS and the top's registers came 40 ps earlier than
+# aimed, so the spread of clock arrival over both levels reached
+# 128.7 ps against 100 ps (make signoff at commit ce91cd6). Here the
+# tree's cells change threshold flavour, which changes their delay and
+# leaves every wire as routed: LVT to SLVT to speed a branch up, LVT to
+# RVT to slow it down.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Latest clock arrival at a pin at SS, in ps
+proc arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# The cell of the other threshold flavour named by suffix (L, R or SL),
+# or nothing where the cell has no such twin
+proc twin {inst suffix} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> base]} {
+    return ""
+  }
+  set master [$::db findMaster ${base}_ASAP7_75t_$suffix]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  return $master
+}
+
+proc flavour {inst} {
+  regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> suffix
+  return $suffix
+}
+
+# The next flavour toward a faster or a slower cell, or nothing at the end
+proc next_flavour {suffix faster} {
+  if {$faster} {
+    return [dict get {R L L SL SL ""} $suffix]
+  }
+  return [dict get {SL L L R R ""} $suffix]
+}
+
+# Changes made, by instance, as {old new}
+set changes [dict create]
+
+proc swap {inst master} {
+  set name [$inst getName]
+  if {![dict exists $::changes $name]} {
+    dict set ::changes $name [list [[$inst getMaster] getName] ""]
+  }
+  $inst swapMaster $master
+  dict set ::changes $name [list [lindex [dict get $::changes $name] 0] [$master getName]]
+}
+
+# ======================================================================
+# Slice trunks
+# ======================================================================
+
+# Buffers from each slice gate to the slice's clk pin: the gate's delay
+# stages, the first buffer and the repeaters
+proc trunk_cells {slice} {
+  set cells {}
+  set net [[[$::block findInst $slice] findITerm clk] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock_trim.tcl: $slice clk trunk has a net without a driver"
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}
+set pins [lmap slice $slices {string cat $slice /clk}]
+set before [lmap pin $pins {arrival $pin}]
+set sorted [lsort -real $before]
+set target [expr {([lindex $sorted 3] + [lindex $sorted 4]) / 2.0}]
+puts "clock_trim: slice clk pins at [lmap value $before {format %.1f $value}] ps, aimed at [format %.1f $target] ps"
+
+# Each trunk takes, one cell at a time, the swap that brings its pin
+# nearest the median of the eight, while that gets it nearer
+set tolerance 2.0
+foreach slice $slices pin $pins {
+  set cells [trunk_cells $slice]
+  for {set step 0} {$step < [llength $cells]} {incr step} {
+    set now [arrival $pin]
+    if {abs($now - $target) <= $tolerance} {
+      break
+    }
+    set faster [expr {$now > $target}]
+    set best [list [expr {abs($now - $target)}] "" ""]
+    foreach inst $cells {
+      set suffix [next_flavour [flavour $inst] $faster]
+      if {$suffix eq "" || [set master [twin $inst $suffix]] eq ""} {
+        continue
+      }
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set error [expr {abs([arrival $pin] - $target)}]
+      $inst swapMaster $old
+      if {$error < [lindex $best 0]} {
+        set best [list $error $inst $master]
+      }
+    }
+    if {[lindex $best 1] eq ""} {
+      break
+    }
+    swap [lindex $best 1] [lindex $best 2]
+  }
+}
+set trunk_pins [lmap pin $pins {arrival $pin}]
+puts "clock_trim: slice clk pins at [lmap value $trunk_pins {format %.1f $value}] ps after [dict size $changes] swaps"
+
+# ======================================================================
+# Top registers
+# ======================================================================
+
+# The slice's own tree, from its slow view: the latest register lies
+# slice_late after its clk pin. The top's registers are lifted until
+# none lies more than spread_ps before the latest slice register.
+set log [file join $::env(TOP_SLICE_VIEWS) slow.log]
+set handle [open $log]
+set text [read $handle]
+close $handle
+if {![regexp {Clock clk\n.*?\n\s*([0-9.]+)\s+([0-9.]+) latency\n} $text -> slice_early slice_late]} {
+  error "clock_trim.tcl: no clk latency in $log"
+}
+set spread_ps 85.0
+set ceiling [expr {[tcl::mathfunc::max {*}$trunk_pins] + $slice_late}]
+set floor   [expr {$ceiling - $spread_ps}]
+puts [format "clock_trim: slice registers up to %.1f ps, top registers lifted to %.1f ps" $ceiling $floor]
+
+# Top registers on clk and the clock cells above each, nearest first,
+# up to the root buffer, which also drives the slice gates
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [scan_clock_port $inst] eq "clk"} {
+    lappend registers [$inst getName]/CLK
+  }
+}
+set above [dict create]
+foreach register $registers {
+  set cells {}
+  set net [[$block findITerm $register] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst getName] eq "clock_root"} {
+      break
+    }
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      error "clock_trim.tcl: [$inst getName] ($master) in the clock path of $register"
+    }
+    lappend cells $inst
+  }
+  dict set above $register $cells
+}
+
+# In each round every register under the floor has the highest cell
+# above it slowed down whose registers all lie within 10 ps of the
+# floor or under it, or else its own gate or leaf buffer. A cell that is
+# RVT already is passed over.
+set lifted 0
+for {set round 1} {$round <= 8} {incr round} {
+  set latency [dict create]
+  foreach register $registers {
+    dict set latency $register [arrival $register]
+  }
+  set values [lsort -real [dict values $latency]]
+  set low [lmap register $registers {
+    if {[dict get $latency $register] >= $floor} continue
+    set register
+  }]
+  puts [format "clock_trim: round %d, top registers from %.1f to %.1f ps, %d under %.1f ps" \
+          $round [lindex $values 0] [lindex $values end] [llength $low] $floor]
+  if {![llength $low]} {
+    break
+  }
+
+  # Latest register under each cell
+  set highest [dict create]
+  foreach register $registers {
+    set value [dict get $latency $register]
+    foreach inst [dict get $above $register] {
+      set name [$inst getName]
+      if {![dict exists $highest $name] || [dict get $highest $name] < $value} {
+        dict set highest $name $value
+      }
+    }
+  }
+
+  set chosen [dict create]
+  foreach register $low {
+    set pick ""
+    foreach inst [lreverse [dict get $above $register]] {
+      if {[flavour $inst] eq "R" || [twin $inst R] eq ""} {
+        continue
+      }
+      if {[dict get $highest [$inst getName]] < $floor + 10.0} {
+        set pick $inst
+        break
+      }
+    }
+    if {$pick eq ""} {
+      set first [lindex [dict get $above $register] 0]
+      if {$first ne "" && [flavour $first] ne "R" && [twin $first R] ne ""} {
+        set pick $first
+      }
+    }
+    if {$pick ne ""} {
+      dict set chosen [$pick getName] $pick
+    }
+  }
+  if {![dict size $chosen]} {
+    break
+  }
+  dict for {name inst} $chosen {
+    swap $inst [twin $inst R]
+    incr lifted
+  }
+}
+set values [lsort -real [lmap register $registers {arrival $register}]]
+puts [format "clock_trim: %d top clock cells slowed, top registers from %.1f to %.1f ps" \
+        $lifted [lindex $values 0] [lindex $values end]]
+
+# ======================================================================
+# Result
+# ======================================================================
+
+# Worst slack in ps; a path object is read at once, since the next
+# query frees it
+proc worst {min_max corner} {
+  set ends [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    error "clock_trim.tcl: no $min_max path at $corner"
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+set setup [worst max slow]
+set hold  [worst min fast]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+set shift_hold [worst min fast]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "clock_trim: worst setup %.1f ps at slow, hold %.1f ps at fast, %.1f ps in shift" $setup $hold $shift_hold]
+puts "clock_trim: [dict size $changes] cells changed"
+dict for {name change} $changes {
+  puts "clock_trim: $name [lindex $change 0] to [lindex $change 1]"
+}
+
+# The swaps are made again on a fresh copy of the database, as in the
+# setup swaps
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set routed_block [[$routed getChip] getBlock]
+dict for {name change} $changes {
+  [$routed_block findInst $name] swapMaster [$routed findMaster [lindex $change 1]]
+}
+odb::write_db $routed $::env(RESULTS_DIR)/$::env(ECO_NAME).odb
