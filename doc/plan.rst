@@ -369,8 +369,20 @@ total                             600
 ================================= ==============
 
 The skew over all core registers of both levels must stay within 100 ps.
-The top's registers therefore hang from leaf trees balanced to the
-slice flops, about 500 ps after the pin, and not to the slice pins.
+Skew is the spread of clock arrival at one corner, the latest late
+latency less the earliest. The on-chip variation of the branches that
+two registers do not share is a timing margin and is carried by the
+slack of the paths between them. The top's registers therefore hang from
+leaf trees balanced to the slice flops, about 500 ps after the pin, and
+not to the slice pins.
+
+The trunks and the top's tree are balanced at the clock tree stage on
+estimated wires, which are off by up to 40 ps once the top is routed.
+After routing, the tree's cells change threshold flavour on the
+extracted parasitics, which changes their delay and no wire. The
+trunks are brought within a few ps of their median arrival at the slice
+pins, and the top's earliest registers are slowed until none lies more
+than 85 ps before the latest slice flop. The hold ECO follows.
 
 The terms of each slice enable are registered one cycle ahead beside the
 gate, on a leaf balanced like the other top registers, while the gate

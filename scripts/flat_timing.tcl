@@ -368,13 +368,15 @@ foreach name {all,early_min all,late_min all,late_max slice,late_max top,late_ma
 }
 lassign [dict get $extremes all,late_max] late_max late_pin
 lassign [dict get $extremes all,early_min] early_min early_pin
-lassign [dict get $extremes all,late_min] late_min
-# Skew as report_clock_latency counts it, the latest late latency less
-# the earliest early one, so the 5% on-chip variation is inside it. The
-# spread of the late latencies alone is given beside it.
+lassign [dict get $extremes all,late_min] late_min late_min_pin
+# Skew is the spread of clock arrival at the corner, the latest late
+# latency less the earliest. The on-chip variation of the branches that
+# two registers do not share is a timing margin, which the slack rows
+# carry. The spread as report_clock_latency counts it, the latest late
+# latency less the earliest early one, is given beside it.
 if {$late_max ne ""} {
-  row "skew, all registers" [expr {$late_max - $early_min}] ps $skew_limit max "$early_pin to $late_pin"
-  row "skew, late latencies" [expr {$late_max - $late_min}] ps "" info ""
+  row "skew, all registers" [expr {$late_max - $late_min}] ps $skew_limit max "$late_min_pin to $late_pin"
+  row "skew with on-chip variation" [expr {$late_max - $early_min}] ps "" info "$early_pin to $late_pin"
 } else {
   row "skew, all registers" "" ps $skew_limit max "no register on clk"
 }
