@@ -79,7 +79,7 @@ SLICE_SDC      := constraints/csr_slice.func.sdc
 SLICE_FLOW_SDC := constraints/csr_slice.flow.sdc
 
 # Hook scripts of each stage
-SLICE_FLOORPLAN_HOOKS := $(addprefix flow/csr_slice/,scan.tcl floorplan.tcl macros.tcl pins.tcl taps.tcl pdn.tcl) \
+SLICE_FLOORPLAN_HOOKS := $(addprefix flow/csr_slice/,scan.tcl floorplan.tcl macros.tcl pins.tcl taps.tcl pdn.tcl pdn_row_ends.tcl) \
                          flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/pins.tcl flow/lib/area.tcl
 SLICE_PLACE_HOOKS     := $(addprefix flow/csr_slice/,stitch.tcl resize.tcl place_report.tcl) \
                          flow/lib/scan.tcl flow/lib/area.tcl

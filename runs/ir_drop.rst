@@ -240,3 +240,45 @@ b8f8ed9 and with its arrays at their own width, and the drop at that
 row end depends on the cells that land there. The maps
 ``ir_slice_VDD.png``, ``ir_slice_VSS.png``, ``ir_top_VDD.png`` and
 ``ir_top_VSS.png`` in ``runs/`` are those of this run.
+
+Grid trial at the slice's row ends
+==================================
+
+The slice's worst node (``place4088`` at x = 109.35 um, y = 38.61 um)
+lies at the east end of the rows between combining-buffer data banks 0
+and 1. Those rows stop 2 um short of bank 1, at x = 109.89 um, and the
+nearest core M5 strap that crosses them is at x = 105.25 um. The next
+one, at x = 110.65 um, was cut over bank 1's halo from y = 17.0 um to
+49.9 um. The slice's final database was given a new grid in a scratch
+session (its supply wires removed, ``pdn.tcl`` sourced, ``pdngen``), once
+as committed and once with the macro grid's halo at 0.5 um, and the
+script was run on each with the power of the whole sign-off run of the
+slice of commit 1e2e37e (``IR_SLICE_ODB`` set, ``IR_OUT`` in a scratch
+folder).
+
+A third copy kept the committed grid and added M5 straps over the rows'
+ends, with the core grid's own via stacks, by the script that became
+``flow/csr_slice/pdn_row_ends.tcl``. It found nine row ends beside
+macros with no strap within 1 um and gave each a VDD and a VSS strap.
+The table gives the slice's worst node and the worst slice over both
+levels, with the top of the same run unchanged.
+
+==================================== ============ ============ ============ ============
+grid                                 slice VDD    slice VSS    both, VDD    both, VSS
+==================================== ============ ============ ============ ============
+as committed, laid again             1.574%       1.202%       3.168%       2.734%
+macro grid halo 0.5 um               1.574%       1.202%       3.168%       2.734%
+straps at the row ends               0.621%       0.523%       2.215%       2.056%
+==================================== ============ ============ ============ ============
+
+With the smaller halo the strap at x = 110.65 um runs past bank 1
+unbroken, but no rail reaches it, because the rows end at the placement
+halo, so the drop does not move. The straps at the row ends cut the
+slice's own drop by 60% on both rails, and the drop over both levels
+passes 3% with 0.8 points to spare. The grid laid again from
+``pdn.tcl`` gives the committed figure, which shows that the scratch
+session rebuilds the flow's grid. These figures rest on the placed and
+routed slice of commit 1e2e37e with straps added after routing, which
+the flow cannot do. The flow lays them at the floorplan, after
+``pdngen``, so the slice must be placed and routed again around them
+before its sign-off can confirm the figure.

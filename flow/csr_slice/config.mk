@@ -47,6 +47,7 @@ export MACRO_PLACEMENT_TCL  = $(SLICE_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(SLICE_FLOW)/pins.tcl
 export TAPCELL_TCL          = $(SLICE_FLOW)/taps.tcl
 export PDN_TCL              = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(SLICE_FLOW)/pdn_row_ends.tcl
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
