@@ -16,10 +16,6 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-proc microns {value} {
-  return [expr {round($value * $::dbu)}]
-}
-
 # ======================================================================
 # Grid as laid by pdngen
 # ======================================================================
@@ -88,12 +84,13 @@ foreach row [$block getRows] {
 
 # The VDD strap lies 0.35 um inside the row end and the VSS strap
 # 0.192 um further in, the spacing of the core grid's pairs
-set inset     [microns 0.35]
-set pair      [microns 0.192]
-set half      [microns 0.06]
-set reach     [microns 1.0]
-set pad_x     [microns 0.045]
-set pad_y     [microns 0.017]
+set inset     [expr {round(0.35 * $dbu)}]
+set pair      [expr {round(0.192 * $dbu)}]
+set half      [expr {round(0.06 * $dbu)}]
+set reach     [expr {round(1.0 * $dbu)}]
+set outside   [expr {round(0.3 * $dbu)}]
+set pad_x     [expr {round(0.045 * $dbu)}]
+set pad_y     [expr {round(0.017 * $dbu)}]
 set count     0
 dict for {key spans} $ends {
   lassign $key x side
@@ -117,7 +114,7 @@ dict for {key spans} $ends {
     foreach strap $straps {
       lassign $strap strap_x strap_y0 strap_y1
       set depth [expr {$inward * ($strap_x - $x)}]
-      if {$depth > -[microns 0.3] && $depth < $reach && $strap_y0 < $y1 && $strap_y1 > $y0} {
+      if {$depth > -$outside && $depth < $reach && $strap_y0 < $y1 && $strap_y1 > $y0} {
         set served 1
         break
       }
