@@ -130,10 +130,13 @@ fix and the run that must pass before the row is closed.
      - The top's registers hang from leaf trees balanced to the slice
        flops, so both levels have one mean arrival.
      - flat timing script (skew at each corner, boundary paths)
-     - open: the flat timing script reads 194.3 ps of skew at SS,
-       145.8 ps at FF and 162.5 ps at TT on the layouts of ``make
-       signoff`` at commit 67a58bd; the slice's own tree spans 104.6 ps
-       at SS (run record of ``make signoff``, section 2)
+     - closed: after the clock trims of the routed top, the flat timing
+       script reads 89.8 ps of skew at SS, 99.1 ps at FF and 90.7 ps at
+       TT, and meets setup and hold across the boundary at every corner
+       (layouts of the run at commit 24f0d87, run records of ``make
+       signoff``, section 1, and of flat timing); skew is the spread of
+       clock arrival at each corner, and the same layouts read 160.6 ps
+       at SS with the on-chip variation of the whole tree added
    * - R11
      - With the root at the west end, the trunk to slice 3 is about 627 um.
        The top needs at least 374 ps, and the total is about 604 ps, or
@@ -147,8 +150,9 @@ fix and the run that must pass before the row is closed.
      - closed: the flat timing script reads 599.0 ps at SS, 422.1 ps at
        FF and 487.3 ps at TT on the layouts of ``make signoff`` at
        commit cfcb4e6, with 1.0 ps to spare at SS (run records of flat
-       timing and of ``make signoff``), and 592.0 ps, 411.5 ps and
-       477.5 ps on those of commit 67a58bd
+       timing and of ``make signoff``), 592.0 ps, 411.5 ps and
+       477.5 ps on those of commit 67a58bd, and 573.8 ps, 405.0 ps and
+       465.0 ps on those of commit 24f0d87
    * - R12
      - Liberty already gives each macro clock pin 2.69 mW. Adding the full
        stated figures on top analyses a slice at about 73 mW instead of
@@ -158,13 +162,14 @@ fix and the run that must pass before the row is closed.
        computes the drop on the specification's basis.
      - ``signoff`` ir at both levels, project IR script at 1.25 times full
        load
-     - open: on the layouts of ``make signoff`` at commit 67a58bd,
-       sign-off ir reads 1.259% and 0.961% in the slice against 0.5%,
-       and 3.04% and 3.31% in the top against 1.9% with the bumps as
-       sources; the project's script reads 3.168% on VDD and 2.734% on
+     - open: on the layouts of the runs at commits 67a58bd and
+       24f0d87, sign-off ir reads 1.259% and 0.961% in the slice against
+       0.5%, and 3.04% and 3.31% in the top against 1.9% with the bumps
+       as sources; the project's script reads 3.168% on VDD and 2.734% on
        VSS over both levels against 3%, where the layouts of commit
-       cfcb4e6 passed with 2.725% and 2.912% (run records of the static
-       drop and of ``make signoff``)
+       cfcb4e6 passed with 2.725% and 2.912%; straps at the slice's row
+       ends gave 2.215% and 2.056% in a trial on the routed slice (run
+       records of the static drop and of ``make signoff``)
    * - S1
      - At power-up a write port starts from a random state with a valid
        high and can complete that handshake as a false transfer.

@@ -87,8 +87,10 @@ there are not of the kinds above:
   and takes a forwarded value within a run for the other two. With the
   bit stuck in a copy of the RTL, the ``random`` run fails at the closing
   row pointer (``00000fae``, expected ``00001fae``), while the other runs
-  and the other cases pass. The ``mutants`` check has not been run again
-  since the case was added.
+  and the other cases pass. The slice's whole run at commit 24f0d87
+  drew the same mutant and caught it in the ``random`` run, for 28 of 30
+  (93.3%). The top's run at that commit caught 27 of 30 (90.0%), with
+  the two survivors below and the queue count above.
 * The slice's overflow flag with its reset inverted is not seen, since
   no case sets ``OVERFLOW``.
 * The clock of the ring chain's last lockup latch stuck at 0 changes

@@ -529,3 +529,37 @@ The slice's drop share is its only open check. The clone has no locked
 limits beside it, so the lock check was not applicable, and the
 slice's views and the top were not part of this run.
 
+
+14. Slice with straps at the row ends
+=====================================
+
+The slice was built again with the floorplan hook
+``flow/csr_slice/pdn_row_ends.tcl`` (commits 79609e8 and ec3eb73), in a
+clone of commit ec3eb73 whose synthesis was skipped as unchanged. The
+first attempt stopped in the floorplan, because ORFS sources the hook
+inside a procedure where the hook's global ``dbu`` did not exist
+(``can't read "::dbu": no such variable``); commit ec3eb73 mends that.
+The hook then laid 18 straps, a VDD and a VSS strap at each of nine row
+ends, as in the trial of the static drop's run record. The table gives
+the worst slack from the flow's reports (flow SDC, ``scan_en`` free),
+beside the slice of commit 1e2e37e (section 12).
+
+=============================== ============== ==============
+figure                          1e2e37e        ec3eb73
+=============================== ============== ==============
+clock tree, setup / hold        +19.8 / +9.8   +21.2 / +6.6
+global route, setup             -4.6           +16.5
+global route overflow           0              0
+detailed route violations       0              0
+route before the ECO, setup     -9.0           -33.5
+route before the ECO, hold      \-             -19.9
+=============================== ============== ==============
+
+Before the ECO the worst endpoints are scan-enable pins of the renumber
+unit, which the flow SDC times against the 400 ps budget that it gives
+``scan_en``, and 372 endpoints miss setup in all (TNS -2.88 ns). The
+clock latency at SS before the ECO runs from 159.7 to 271.8 ps.
+The ECO's repair and route, the swap pass and the slice's sign-off
+had not ended when this record was written, so the slice's final
+timing, its drop under sign-off and its effect on the top are not
+known. The top has not been built on this slice.

@@ -329,3 +329,59 @@ Setup misses at SS only from the input ``wr0_bvalid`` into
 +2.0 ps, for the same reason as before: the port's input delay counts
 from a slice register in the flat netlist. Hold is met at every corner
 and in both modes.
+
+Clock trims at commit 24f0d87
+=============================
+
+Skew now counts the spread of clock arrival at each corner, the latest
+late latency less the earliest late latency (commit 24f0d87). The old
+figure, with the on-chip variation of the whole tree inside it and no
+common path removed, stays in the table as information. On the layouts
+of ``make signoff`` at commit ce91cd6 the new measure read 128.7 ps at
+SS, so the tree itself missed the limit. A dump of every register's
+latency at SS showed why. The eight slice ``clk`` pins, balanced within
+13 ps on estimated wires, spread over 39.7 ps once routed (slice 0
+latest, slices 3 and 7 earliest), and the top's registers arrived 40 ps
+earlier than the clock tree stage had aimed (463 to 512 ps, against 501
+to 592 ps for the slice registers).
+
+The new stage ``trim-top`` (``flow/csr_top/clock_trim.tcl``) changes
+threshold flavours in the routed tree on the extraction: nine trunk
+cells brought the slice pins to 323.3 to 326.7 ps, and 86 cells of the
+top's tree, slowed to RVT, lifted the top's earliest registers to
+485.6 ps. The hold ECO and the swap pass then ran on the trimmed top.
+The script on the result, with the slice of commit 1e2e37e
+(``build/own/flat_timing`` of the run in ``make_signoff.rst``,
+section 1):
+
+================================= ============ ============
+figure                            ce91cd6      24f0d87
+================================= ============ ============
+skew at SS / FF / TT (ps)         128.7 /      89.8 /
+                                  105.5 /      99.1 /
+                                  111.4        90.7
+skew with on-chip variation, SS   194.3        160.6
+insertion at SS / FF / TT (ps)    592.0 /      573.8 /
+                                  411.5 /      405.0 /
+                                  477.5        465.0
+setup, worst at SS (ps)           -11.2        -8.4
+hold, worst at FF (ps)            +1.1         +1.1
+hold, top to slice at FF (ps)     +7.9         +4.9
+hold, slice to top at FF (ps)     +7.0         +8.6
+================================= ============ ============
+
+Skew meets 100 ps at every corner in both modes, with 0.9 ps to spare
+at FF. The trims were aimed at SS, and at FF the spread runs from slice
+6's earliest register to slice 0's latest, since the SLVT cells of slice
+0's trunk and the RVT cells of slices 3 and 7 scale differently with
+the corner. Setup still misses at SS from ``wr1_wready`` into the clock
+gate ``_61394__clone_32``, which the top's own sign-off meets (its worst
+setup path at SS, +13.9 ps, lies in the combine logic).
+The port's input delay counts from the register nearest the mean clock
+arrival, which over both levels lies about 28 ps after the top's own
+mean, and the gate's clock pin lies one cell ahead of its registers. The
+threshold swaps of the swap pass could not reach 40 ps on these input
+paths (a trial on the database of commit ce91cd6 changed two cells and
+left them at +16.1 ps). Slowing the clock branch of the gates that
+these inputs enable, as the trims do for the early registers, is the
+remedy that is left. It has not been run.

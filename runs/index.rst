@@ -149,4 +149,12 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 70   threshold swaps after the hold  top      final        +11.8     0          +5.5      \-         \-    9,535        ``make_signoff.rst``
      ECO (ce91cd6), flow's report
 71   make signoff at ce91cd6         top      sign-off     +16.0     0          +5.5      0          0     9,535        ``make_signoff.rst``
+72   straps at the slice's row ends, slice    IR trial     \-        \-         \-        \-         \-    4,177        ``ir_drop.rst``
+     added to the routed slice of
+     1e2e37e (0.621% VDD alone)
+73   clock trims, stages and checks  top      sign-off     +13.9     0          +6.1      0          0     9,528        ``make_signoff.rst``,
+     of make signoff at 24f0d87                                                                                          ``flat_timing.rst``
+74   straps at the row ends in the   slice    detailed     -33.5     -2,882     -19.9     0          0     4,148        ``csr_slice_route.rst``
+     flow (ec3eb73), to the route    route
+     before the ECO
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -7,18 +7,118 @@
 Run record: make signoff from a clean checkout
 ==============================================
 
-Nine runs are recorded here, the latest one first. The slice and top
-of the run at ce91cd6 (section 1) are the layouts that the project
+Ten runs are recorded here, the latest one first. The slice and top
+of the run at 24f0d87 (section 1) are the layouts that the project
 hands off.
 
-1. Run at commit ce91cd6
+1. Run at commit 24f0d87 (stages and checks one at a time)
+==========================================================
+
+The clone of section 2, with its build, was copied and brought to
+commit 24f0d87, which adds the top's clock trims (stage ``trim-top``,
+commit 957529a), the skew of the flat timing script as the spread of
+clock arrival, and the bench's case ``high_degree``. Every slice stage
+and the top's stages up to its detailed route were skipped as unchanged
+in content, so the slice is that of commit 1e2e37e and the top's route
+is that of section 3. The steps of ``make signoff`` were then run one at
+a time, by their make targets, so that the slice's sign-off could start
+while the top was still in its ECO: ``make views-top``, ``make
+signoff-slice``, the top's sign-off, the own checks and ``make
+ir-drop``. The top's sign-off was the command of ``make signoff-top``
+with ``--record`` added, because the trims and the new hold ECO moved
+its recorded figures. A link to the locked limits stood beside the
+clone, so the lock check compared them at both levels (it was not
+applicable in the earlier clones).
+
+=================================== ============== ==========================
+stage                               minutes        result
+=================================== ============== ==========================
+top clock trims (extraction, swaps) 8              95 cells swapped
+top hold ECO (extraction, route)    76             423 hold buffers, 0 violations
+top swap pass                       11             30 cells to SLVT
+top final stage                     15
+top views                           10
+slice sign-off, beside the above    35             OPEN, ir only
+top sign-off, beside own checks     108            OPEN, ir and levels
+own checks                          73             flat timing fails
+drop over both levels               6              FAIL, 3.168% on VDD
+=================================== ============== ==========================
+
+The trim stage read the extracted routed top::
+
+  clock_trim: slice clk pins at 344.5 330.8 330.1 304.8 326.5 325.6 323.3 309.1 ps, aimed at 326.1 ps
+  clock_trim: slice clk pins at 324.5 326.2 326.2 323.3 326.5 325.6 323.3 326.7 ps after 9 swaps
+  clock_trim: slice registers up to 570.6 ps, top registers lifted to 485.6 ps
+  clock_trim: 86 top clock cells slowed, top registers from 485.6 to 511.8 ps
+  clock_trim: worst setup -6.7 ps at slow, hold -1.0 ps at fast, 8.3 ps in shift
+
+and the swap pass after the hold ECO::
+
+  ECO swap start: setup -7.4 ps at slow, hold 6.1 ps at fast
+  ECO swap end: 30 threshold swaps, setup 13.9 ps at slow, hold 6.1 ps
+                at fast, 6.1 ps in shift
+
+The slice's whole run ended ``SIGNOFF OPEN csr_slice (not signed off):
+27 passed; open: ir``, with the lock check passing and the figures of
+section 3 (setup +5.4 ps at SS, hold +1.1 ps at FF, 1.259% and 0.961%
+of drop). Its ``mutants`` check caught 28 of 30 (93.3%), where it had
+caught 27 of 30: the degree counter's group carry is now caught by the
+``random`` run. The top's whole run ended ``SIGNOFF OPEN csr_top (not
+signed off): 28 passed; open: ir, levels``, where ``levels`` is open
+because the slice's run is open. Its ``record`` check wrote the new
+figures (22, among them 4,740 excepted endpoints), and the command
+noted that nothing now fails under the pending row of the record
+check, which was therefore taken out. DRC took 106 minutes. The table
+gives the top's worst slack by mode and corner.
+
+====== ======= ============ ============
+mode   corner  setup (ps)   hold (ps)
+====== ======= ============ ============
+func   SS      +13.9        +18.7
+func   FF      +192.4       +6.1
+shift  SS      +226.2       +18.7
+shift  FF      +604.7       +6.1
+====== ======= ============ ============
+
+The own checks gave: gated flops 98.9% and 97.7%, SLVT 5.8% and 3.3%
+(1,874 cells of 56,738 in the top) (pass); power ratios 7.7% idle
+(5.990 mW) and 32.7% two slices (25.483 mW) of the full-load
+78.004 mW (pass); scan shift 5 of 5 and 41 of 41 chains (pass);
+four-state reset (pass). Flat timing met skew at every corner (89.8 ps
+at SS, 99.1 ps at FF, 90.7 ps at TT), insertion (573.8 ps at SS) and
+hold, and failed on setup at SS from ``wr1_wready`` (-8.4 ps, run
+record of flat timing). The drop over both levels failed with the
+figures of section 2, 3.168% on VDD at slice 6 and 2.734% on VSS,
+since neither level's grid or power changed enough to move it. The
+steps ran from 00:33 to 04:33 UTC on 2026-12-28.
+
+The table compares the layouts with those of section 2.
+
+=================================== ================== ==================
+figure                              ce91cd6            24f0d87
+=================================== ================== ==================
+top cells (no taps, fill)           56,831             56,738
+top cell area (sign-off)            9,534.6 um2        9,527.8 um2
+top setup at SS (sign-off)          +16.0 ps           +13.9 ps
+top hold at FF (sign-off)           +5.5 ps            +6.1 ps
+skew over both levels, SS           128.7 ps           89.8 ps
+insertion to slice flops, SS        592.0 ps           573.8 ps
+flat setup at SS                    -11.2 ps           -8.4 ps
+flat hold at FF                     +1.1 ps            +1.1 ps
+=================================== ================== ==================
+
+Skew in the first column is counted as in the second, the spread of
+clock arrival (the run of section 2 reported 194.3 ps with the on-chip
+variation of the whole tree inside it).
+
+2. Run at commit ce91cd6
 ========================
 
-The clone of section 2, with its build, was copied, brought to commit
+The clone of section 3, with its build, was copied, brought to commit
 ce91cd6 and ``make swap-top`` run there, then ``make signoff`` was
 started at 21:33 UTC on 2026-12-27. Every stage before the swap pass
 was skipped as unchanged in content, so the slice and the top up to its
-hold ECO are those of section 2. The swap pass read the ECO's database
+hold ECO are those of section 3. The swap pass read the ECO's database
 on its own extraction::
 
   ECO swap start: setup -3.0 ps at slow, hold 5.5 ps at fast
@@ -39,25 +139,25 @@ shift  FF      +601.9       +5.5
 ====== ======= ============ ============
 
 The slice's whole run ended ``SIGNOFF OPEN`` with ``ir`` alone open, as
-in section 2. SLVT at the top rose from 3.2% to 3.3% (1,865 cells), and
+in section 3. SLVT at the top rose from 3.2% to 3.3% (1,865 cells), and
 the flops behind clock gates stay at 97.7%. Flat timing gave the
-figures of section 2 at every corner, to 0.1 ps, and failed on the same
+figures of section 3 at every corner, to 0.1 ps, and failed on the same
 skew and the same input's setup.
 
 The run ended at 23:55 (2 h 22 min). The top's whole run ended
 ``SIGNOFF FAIL csr_top (not signed off): 27 passed; failed: record;
 open: ir, levels``, where ``record`` failed on the same count as in
-section 2 (4,740 excepted endpoints against a recorded 4,738), which
+section 3 (4,740 excepted endpoints against a recorded 4,738), which
 is listed as a fault of the command. DRC took 97 minutes of it. The own
 checks gave: gated flops 98.9% and 97.7%, SLVT 5.8% and 3.3% (pass);
 power ratios 7.7% idle (6.009 mW) and 32.7% two slices (25.500 mW) of
 the full-load 78.021 mW (pass); scan shift 5 of 5 and 41 of 41 chains
-(pass); four-state reset (pass); flat timing (fail, as in section 2);
+(pass); four-state reset (pass); flat timing (fail, as in section 3);
 the drop over both levels (fail, 3.168% on VDD at slice 6 and 2.734%
-on VSS, as in section 2). The target failed on ``flat-timing``,
+on VSS, as in section 3). The target failed on ``flat-timing``,
 ``signoff-top`` and ``ir-drop``.
 
-2. Run at commit 67a58bd
+3. Run at commit 67a58bd
 ========================
 
 The clone in which the slice of commit 1e2e37e had been built (run
@@ -163,10 +263,10 @@ with the top's 1.594% at the pins of slice 6 the sum is 3.168% against
 combining-buffer data bank 1 that its sign-off ``ir`` check also names.
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-3. Run at commit cfcb4e6
+4. Run at commit cfcb4e6
 ========================
 
-The clone of section 4 was brought to commit cfcb4e6, whose slice ECO
+The clone of section 5 was brought to commit cfcb4e6, whose slice ECO
 scripts are those of commit dc53994 again, and ``make signoff`` was
 started at 04:04 UTC on 2026-12-27. Every slice stage before the ECO was
 skipped as unchanged in content, so the slice is the routed trial
@@ -241,10 +341,10 @@ and setup at SS by 34.3 ps from the input ``wr0_bvalid`` into
 sign-off reads its worst setup, +2.0 ps. The target failed on
 ``flat-timing`` and ``signoff-top``.
 
-4. Run at commit 2a4ed3f (stopped in the slice's ECO)
+5. Run at commit 2a4ed3f (stopped in the slice's ECO)
 =====================================================
 
-The clone of section 5 was brought to commit 2a4ed3f, which splits
+The clone of section 6 was brought to commit 2a4ed3f, which splits
 clock-gate copies at macros and gave the slice's ECO the dont-use list
 and the SDC read after the extraction. ``make signoff`` started at 02:18
 UTC on 2026-12-27. The slice's tree, global route and detailed route ran
@@ -261,10 +361,10 @@ Both were taken back in the next commit, which keeps the clock-gate
 split, and ``make signoff`` was started again in the clone from the
 slice's ECO. That run had not finished when this record was written.
 
-5. Run at commit dc53994
+6. Run at commit dc53994
 ========================
 
-The clone of the run at f8afe0c (section 6) was brought to commit
+The clone of the run at f8afe0c (section 7) was brought to commit
 dc53994, whose top ECO reads the dont-use list, routes the whole top
 again and reads the SDC on the extraction (run record of the top's
 routing, hold ECO with the dont-use list and a full route). ``make
@@ -321,10 +421,10 @@ behind ``wr0_wready``, whose input delay counts from a slice register
 in the flat netlist; hold is met at every corner); drop over both
 levels (fail: VSS 3.027% at slice 0 and 3.022% at slice 4).
 
-6. Run at commit f8afe0c
+7. Run at commit f8afe0c
 ========================
 
-The clone of the run at e5a7025 (section 7) was brought to commit
+The clone of the run at e5a7025 (section 8) was brought to commit
 fab7a96, which widened the top's hold ECO (run record of the top's
 routing, hold ECO with a wider margin), and ``make signoff`` was started
 at 17:43 UTC on 2026-12-26. Every stage before the ECO was skipped as
@@ -346,23 +446,23 @@ f8afe0c           19:12    ECO withdrawn at 20:14 after three route attempts; th
 ================= ======== ==================================================================
 
 With the ECO withdrawn, the final stage wrote the routed top of the run
-at e5a7025 again, so the layouts, and every figure of section 7, are
+at e5a7025 again, so the layouts, and every figure of section 8, are
 unchanged. The run ended at 21:18 (2 h 6 min from its last start, of
 which the ECO took 62 minutes and the top's sign-off about 51, set by
 DRC at 50.5).
 
 The target failed on ``flat-timing`` and ``ir-drop`` with the figures of
-section 7.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
+section 8.3. The slice's whole run ended ``SIGNOFF OPEN`` as before (24
 checks passed; ``slack``, ``ir`` and ``rtl`` open). The top's whole run
 now ends ``SIGNOFF OPEN``: 27 checks passed, and ``slack`` (hold
 -4.7 ps at FF on 11 scan inputs, setup +2.7 ps at SS), ``ir`` (3.05% and
 3.33%) and ``levels`` are open on their pending rows. ``record`` passes,
 since the recorded figures were renewed from the run at e5a7025.
 
-7. Run at commit e5a7025
+8. Run at commit e5a7025
 ========================
 
-The run took place in the clone of the run at a163c43 (section 8),
+The run took place in the clone of the run at a163c43 (section 9),
 whose ``build/`` folder still held that run's slice and top. The clone
 was brought to commit a06f9c7 and ``make signoff`` was started at 13:07
 UTC on 2026-12-26: every slice stage before the views was skipped as
@@ -396,7 +496,7 @@ which DRC 47.5.
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-7.1 Slice
+8.1 Slice
 ---------
 
 The slice is the layout of the run at a163c43; only its views were
@@ -405,7 +505,7 @@ whole run ended ``SIGNOFF OPEN``: 24 checks passed, and ``slack``
 (-8.2 ps at SS on 2 endpoints), ``ir`` (0.99% and 1.19%) and ``rtl``
 (247 registers under other names) are open on their pending rows.
 
-7.2 Top
+8.2 Top
 -------
 
 The table compares the top with the one of the run at a163c43.
@@ -438,7 +538,7 @@ coverage, mutants and gatesim pass. The recorded figures were renewed
 from this run afterwards (``signoff run signoff/csr_top.toml --only
 exceptions,power,slack,placement --record``).
 
-7.3 Own checks
+8.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -460,7 +560,7 @@ scan shift              pass         slice 5 of 5 chains, top 41 of 41 chains (5
 four-state reset        pass         no control output unknown
 ======================= ============ ==============================================================
 
-7.4 Outcome
+8.4 Outcome
 -----------
 
 The two flat misses that this run was aimed at are gone: the spine's
@@ -474,7 +574,7 @@ registers now sit later; and the insertion delay (608.09 against
 hand-off. ``runs/csr_top_final.png`` is drawn from it (``make
 picture-final-top`` in the clone).
 
-8. Run at commit a163c43
+9. Run at commit a163c43
 ========================
 
 A fresh clone of commit 32387e0 was made on 2026-12-26 with an empty
@@ -495,7 +595,7 @@ beside it, so the lock check was not applicable there.
 
 The target failed on ``flat-timing``, ``signoff-top`` and ``ir-drop``.
 
-8.1 Slice
+9.1 Slice
 ---------
 
 The slice's whole run ended ``SIGNOFF OPEN``: 23 checks passed, and
@@ -521,7 +621,7 @@ were recorded from this slice afterwards (``signoff run
 signoff/csr_slice.toml --only exceptions,power,slack,placement
 --record``).
 
-8.2 Top
+9.2 Top
 -------
 
 The top was built on the new grid (M8 and M9 mesh 2.0 um, M7 straps at
@@ -552,7 +652,7 @@ mutants (90.0% and 100%) and gatesim pass. The top has 40,108 cells
 after synthesis, 54,321 placed cells and 9,255.3 um2 of cell area. Its
 pending rows and recorded figures were brought to this layout afterwards.
 
-8.3 Own checks
+9.3 Own checks
 --------------
 
 ======================= ============ ==============================================================
@@ -588,7 +688,7 @@ The slice's own tree reaches its latest register 293.1 ps after its
 250 ps share of the insertion budget; that miss is listed as
 ``slice_insertion``.
 
-8.4 Outcome
+9.4 Outcome
 -----------
 
 The slice and the top of this run were the hand-off layouts until the
@@ -600,8 +700,8 @@ picture-final-slice`` and ``make picture-final-top`` in the clone). Against the 
 gained the slew and clock slew limits and 1 point of drop at each rail,
 and lost 44 ps of flat setup and 8 ps of insertion delay.
 
-9. Earlier run at commit b153cc3
-================================
+10. Earlier run at commit b153cc3
+=================================
 
 ``make signoff`` was started in a fresh clone of commit b153cc3, with an
 empty ``build/`` folder, on 2026-12-26 at 02:51 UTC. It rebuilt the

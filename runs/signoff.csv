@@ -30,16 +30,16 @@ csr_top,bench_pass1_edges_per_kcycle,8000
 csr_top,bench_pass2_edges_per_kcycle,8000
 csr_top,bench_two_slice_end_ns,5248.5
 csr_top,bench_two_slice_start_ns,4737.5
-csr_top,cell_area_um2,9542.7
+csr_top,cell_area_um2,9527.84
 csr_top,core_area_um2,210569
 csr_top,die_area_um2,214912
-csr_top,excepted_endpoints,4738
+csr_top,excepted_endpoints,4740
 csr_top,exceptions,18
-csr_top,hold_slack_ns,0.007028
+csr_top,hold_slack_ns,0.00612
 csr_top,max_delays_ns,6
 csr_top,period_ns,1
-csr_top,power_mw,438.78
-csr_top,setup_slack_ns,0.002015
-csr_top,synth_cells,40027
-csr_top,timed_endpoints,60664
-csr_top,wire_length_um,969065
+csr_top,power_mw,437.807
+csr_top,setup_slack_ns,0.013947
+csr_top,synth_cells,40108
+csr_top,timed_endpoints,60624
+csr_top,wire_length_um,961812

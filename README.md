@@ -9,18 +9,21 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 (`csr_top`), in ASAP7 at 1.0 GHz.
 
 **The design is not signed off.** Both levels are at GDS. The hand-off
-layouts come from `make signoff` at commit ce91cd6 (run record
-`runs/make_signoff.rst`, section 1). The slice meets setup (+5.4 ps at
-SS), hold (+1.1 ps at FF), DRC, LVS, `equiv` and `rtl`, and misses only
-its static drop share. The top meets setup (+16.0 ps at SS) and hold
-(+5.5 ps at FF) in both modes, slew, clock slew, DRC, LVS, `equiv`,
-`rtl` and the power ratios, and misses its static drop share. Its
-whole run ended FAIL only on the record check's excepted-endpoint count
-(4,740 against a recorded 4,738), listed as a fault of the command.
-Over both levels, insertion delay and flat hold are met; skew, flat setup at one input and the drop over both levels on
-VDD (3.168% against 3%) miss. All misses are listed in
-`signoff/pending` and below. The RTL is frozen at commit 7bc3732; four
-changes since then are listed under RTL freeze.
+layouts come from the steps of `make signoff` at commit 24f0d87 (run
+record `runs/make_signoff.rst`, section 1). The slice meets setup
+(+5.4 ps at SS), hold (+1.1 ps at FF), DRC, LVS, `equiv` and `rtl`, and
+misses only its static drop share. The top meets setup (+13.9 ps at
+SS) and hold (+6.1 ps at FF) in both modes, slew, DRC, LVS, `equiv`,
+`rtl` and the power ratios, and misses its static drop share. Both
+whole runs ended OPEN. Over both levels, skew (89.8 ps at SS, 99.1 ps
+at FF), insertion delay and flat hold are met, and flat setup misses at
+one input by 8.4 ps. The drop over both levels misses on VDD (3.168% against 3%). The flow at the final commit adds
+supply straps at the slice's row ends. A slice has been built with
+them on its own through its detailed route (`runs/csr_slice_route.rst`,
+section 14), but its ECO and sign-off are not recorded, and the top has
+not been built on that slice. All misses are listed in `signoff/pending` and below. The
+RTL is frozen at commit 7bc3732; four changes since then are listed
+under RTL freeze.
 
 ![Routed top: two rows of four slices about the spine, top-level wiring shown](runs/csr_top_final.png)
 
@@ -28,17 +31,15 @@ changes since then are listed under RTL freeze.
 
 The table compares each target of the specification with the latest
 measured figure and names the run that gave it. Layout and RTL figures
-come from the run of `make signoff` at commit ce91cd6 (2026-12-27),
-its whole `signoff run` at each level and its own checks, and equal
-those of the run at 67a58bd except where the top's swap stage moved
-them. The run records are in `runs/`.
+come from the run at commit 24f0d87 (2026-12-28), its whole `signoff
+run` at each level and its own checks. The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, pass one | at least 7,920 edges / 1,000 cycles | 8,000 | bench `workload` (RTL) |
 | throughput, pass two | at least 7,920 edges / 1,000 cycles | 8,000 | bench `workload` (RTL) |
 | bench runs | all pass | 11 of 11 at both levels | whole `signoff run`, each level |
-| mutants | 85% of 30, 70% of 20 | slice 27 of 30 (90.0%), 20 of 20; top 27 of 30 (90.0%, 3 proved equivalent), 20 of 20 | whole `signoff run`, each level |
+| mutants | 85% of 30, 70% of 20 | slice 28 of 30 (93.3%), 20 of 20; top 27 of 30 (90.0%, 3 proved equivalent), 20 of 20 | whole `signoff run`, each level |
 | coverage | 90% lines and branches | slice 99.4% / 99.5%, top 99.5% / 99.1% | whole `signoff run`, each level |
 | gate-level runs | pass from random and all-ones starts | 14 of 14 at each level | whole `signoff run`, each level |
 | top size | plan 17,000 cells, ceiling 34,000 x 1.5 | 40,108 cells after synthesis | whole `signoff run`, top |
@@ -46,17 +47,17 @@ them. The run records are in `runs/`.
 | SLVT share | at most 28% each level | slice 5.8%, top 3.3% | `scripts/check_cells.py` on the final netlists |
 | slice setup | no negative slack | +5.4 ps at SS | whole `signoff run`, slice |
 | slice hold | no negative slack | +1.1 ps at FF | whole `signoff run`, slice |
-| top setup | no negative slack | +16.0 ps at SS (-3.0 ps at 67a58bd, before the swap stage) | whole `signoff run`, top |
-| top hold | no negative slack | +5.5 ps at FF | whole `signoff run`, top |
+| top setup | no negative slack | +13.9 ps at SS | whole `signoff run`, top |
+| top hold | no negative slack | +6.1 ps at FF | whole `signoff run`, top |
 | top slew and clock slew | 0.32 ns (slice inputs 0.2 ns), 60 ps | met | whole `signoff run`, top |
 | top global route | no overflow | 0 overflow | `make groute-top` in `make signoff` |
-| clock skew, both levels | at most 100 ps | 194.3 ps SS, 145.8 ps FF, 162.5 ps TT | `scripts/flat_timing.py` |
-| insertion to slice flops | at most 600 ps | 592.0 ps SS, 411.5 ps FF, 477.5 ps TT | `scripts/flat_timing.py` |
-| flat setup and hold | no negative slack | setup -11.2 ps SS (input `wr1_wready` into a write-port clock gate), hold +1.1 ps FF; across the boundary, setup +65.2 ps SS and hold +7.9 ps FF into the slices, +7.0 ps FF out of them | `scripts/flat_timing.py` |
+| clock skew, both levels | at most 100 ps | 89.8 ps SS, 99.1 ps FF, 90.7 ps TT (spread of clock arrival) | `scripts/flat_timing.py` |
+| insertion to slice flops | at most 600 ps | 573.8 ps SS, 405.0 ps FF, 465.0 ps TT | `scripts/flat_timing.py` |
+| flat setup and hold | no negative slack | setup -8.4 ps SS (input `wr1_wready` into a write-port clock gate), hold +1.1 ps FF; across the boundary, setup +77.9 ps SS and hold +4.9 ps FF into the slices, +8.6 ps FF out of them | `scripts/flat_timing.py` |
 | DRC and LVS | clean | clean at both levels | whole `signoff run`, each level |
 | static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 1.259% VDD, 0.961% VSS; top 3.04% VDD, 3.31% VSS | whole `signoff run`, each level |
-| static IR drop over both levels | 3% at 1.25 x full load | 3.168% VDD, 2.734% VSS | `scripts/ir_drop.tcl` |
-| idle / two-slice power | 15% / 40% of full load | 7.7% / 32.7% (6.01 and 25.50 mW against 78.02 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
+| static IR drop over both levels | 3% at 1.25 x full load | 3.168% VDD, 2.734% VSS (2.215% and 2.056% in a trial with straps at the slice's row ends) | `scripts/ir_drop.tcl` |
+| idle / two-slice power | 15% / 40% of full load | 7.7% / 32.7% (5.99 and 25.48 mW against 78.00 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
 | control outputs known after reset | no unknown | none unknown | `scripts/fourstate.sh` (Icarus) |
 | scan shift | every chain | slice 5 of 5, top 41 of 41 (57,035 flops) | `scripts/scan_shift.py` on the final netlists |
 
@@ -64,29 +65,27 @@ them. The run records are in `runs/`.
 
 Closed in `doc/design_review.rst` are the findings that the RTL runs
 cover, the reset cases on the final netlists of both levels (R3 to R5,
-S1), the top's routing congestion (R9) and the insertion delay (R11),
-which the layouts of commit 67a58bd meet at 592.0 ps. Open are the skew
-over both levels (R10) and the drop (R12). The misses are listed with
-their figures and causes in `signoff/pending`. The main ones are:
+S1), the top's routing congestion (R9), the skew over both levels (R10)
+and the insertion delay (R11). Open is the drop (R12). The misses are
+listed with their figures and causes in `signoff/pending`. The main
+ones are:
 
-- Skew over both levels misses by about 94 ps at SS. The slice's own
-  tree spans 104.6 ps after routing, and the top's drain-chain
-  registers run ahead of the slices' median latency (run records of
-  flat timing and of the slice's routing, section 12).
-- Flat timing meets hold at every corner and in both modes. It misses
-  setup by 11.2 ps at SS on the input `wr1_wready` into a write-port
-  clock gate, whose budget counts from a slice register in the flat
-  netlist. The top alone meets it.
 - Static drop: the project's script misses 3% over both levels on VDD
   (3.168%, VSS 2.734%), because the slice of commit 1e2e37e drops
-  1.574% alone at a row end beside combining-buffer data bank 1. The
-  sign-off shares are missed too: the top's is 3.04% and 3.31% against
-  1.9%, the slice's 1.259% and 0.961% against 0.5%. Denser M5 straps
-  over the whole slice cost 60 to 120 ps of setup after routing.
-- The top's `record` check fails 4,740 excepted endpoints against a
-  recorded 4,738, although the command states a 2% tolerance. This is
-  listed as a fault of the command, with the comparison by hand
-  standing in.
+  1.574% alone at a row end beside combining-buffer data bank 1, 4.6 um
+  from its nearest strap. Straps at the slice's row ends brought that
+  slice to 0.621% and the drop over both levels to 2.215% in a trial on
+  its routed database (`runs/ir_drop.rst`), and the flow now lays them. A
+  slice built with them has not yet reached its sign-off. The sign-off shares are missed too:
+  the top's is 3.04% and 3.31% against 1.9%, the slice's 1.259% and
+  0.961% against 0.5%. Denser M5 straps over the whole slice cost 60 to
+  120 ps of setup after routing.
+- Flat timing misses setup by 8.4 ps at SS on the input `wr1_wready`
+  into a write-port clock gate. Over both levels the port's budget
+  counts from the mean clock arrival of all registers, which lies about
+  28 ps after the top's own mean, and the gate's clock pin lies one cell
+  ahead of its registers. The top alone meets it. Skew is met with
+  0.9 ps to spare at FF, since the clock trims are aimed at SS.
 - The slice's timing views give each output its latest path, so at FF
   the top alone reads paths from a slice up to 21 ps better than flat
   timing does. The top's hold ECO derates the slice arcs early to 0.88
@@ -95,29 +94,30 @@ their figures and causes in `signoff/pending`. The main ones are:
   delay cells that the flow bars: the slice of 1e2e37e holds 385
   `HB4xp67` cells, which sign-off passes. The top's ECO reads the list
   and its layout holds none.
-- Three mutants survive at each level. One of them, in the degree
-  counter's group carry, needed a vertex of 1,024 or more edges. The
-  bench's case `high_degree` now holds four and fails with that mutant
-  in a copy of the RTL, but the `mutants` check has not been run again
-  (`runs/bench.rst`).
+- Mutants survive at each level, two in the slice and three in the
+  top, with the reason for each in `runs/bench.rst`. The one that needed
+  a vertex of 1,024 or more edges is now caught by the case
+  `high_degree`.
 - The top is 2.4 times its planned size, mostly in the drain chains.
 
-`make signoff` ran at commit 67a58bd (run record `runs/make_signoff.rst`,
-section 2) in the clone where the slice of 1e2e37e had been built, so
-every slice stage was skipped as unchanged in content. It built the top
-from its global route on, ran both levels' whole `signoff run` and
-every own check in 5 h 28 min, and failed on flat timing, on the top's
-sign-off (setup and `record`) and on the drop over both levels. A
-rebuild at the same commit from an empty build folder gave the same
-slice netlist and views and the same top up to its clock tree, and was
-stopped at the top's global route. `make signoff` then ran at commit
-ce91cd6 (section 1) in a copy of that clone, where only the top's swap
-stage and the stages after it ran. It failed on flat timing, on the
-top's sign-off (only the record check's count, listed as a fault of
-the command) and on the drop over both levels; the
-top's DRC took 97 minutes.
-`make ci` passed on commit 6aeefd8 in a clean clone with an empty HOME
-(22 min 9 s, beside a top sign-off on the same machine).
+The sign-off command's `record` check compares counts such as the
+excepted endpoints as it compares slacks, within 0.02, not within 2%,
+so it failed a move from 4,738 to 4,740 at commit ce91cd6. The top's
+figures were recorded again on the layout of commit 24f0d87.
+
+The steps of `make signoff` ran at commit 24f0d87 (run record
+`runs/make_signoff.rst`, section 1) in a copy of the clone of the runs
+at 67a58bd and ce91cd6, by their make targets one at a time. Every
+slice stage and the top's stages up to its detailed route were skipped
+as unchanged in content, and the top's clock trims, hold ECO, swap pass,
+final stage and views ran, then both levels' whole `signoff run` and
+every own check. Flat timing and the drop over both levels failed. At
+commit 67a58bd `make signoff` ran whole in the same clone (5 h 28 min),
+and a rebuild at that commit from an empty build folder gave the same
+slice netlist and views and the same top up to its clock tree before it
+was stopped at the top's global route. No `make signoff` has run at the
+final commit, whose slice adds the row-end straps. `make ci` passed on
+commit ec3eb73 in a clean clone with an empty HOME (17 min 32 s).
 
 ## RTL freeze
 
@@ -184,5 +184,5 @@ build, and the own checks beside the top's run; the drop over both
 levels comes last, since it reads both runs' power. It runs all of them
 and fails at the end if any failed. The stage targets
 are `synth-`, `floorplan-`, `place-`, `cts-`, `groute-`, `route-`,
-`final-` and `views-` with `slice` or `top`, and `eco-slice`, `eco-top` and
-`swap-top`.
+`final-` and `views-` with `slice` or `top`, and `eco-slice`, `trim-top`,
+`eco-top` and `swap-top`.
