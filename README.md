@@ -117,7 +117,7 @@ and a rebuild at that commit from an empty build folder gave the same
 slice netlist and views and the same top up to its clock tree before it
 was stopped at the top's global route. No `make signoff` has run at the
 final commit, whose slice adds the row-end straps. `make ci` passed on
-commit ec3eb73 in a clean clone with an empty HOME (17 min 32 s).
+commit b2ceb86 in a clean clone with an empty HOME (18 min 0 s).
 
 ## RTL freeze
 
