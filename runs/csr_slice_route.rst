@@ -553,13 +553,27 @@ global route overflow           0              0
 detailed route violations       0              0
 route before the ECO, setup     -9.0           -33.5
 route before the ECO, hold      \-             -19.9
+ECO hold buffers                \-             210
+ECO swap pass, setup / hold     +5.4 / +1.1    +9.1 / +4.8
+cells (no taps or fill)         27,625         27,930
+cell area after the swap pass   4,177.2 um2    4,202.5 um2
 =============================== ============== ==============
 
 Before the ECO the worst endpoints are scan-enable pins of the renumber
 unit, which the flow SDC times against the 400 ps budget that it gives
 ``scan_en``, and 372 endpoints miss setup in all (TNS -2.88 ns). The
 clock latency at SS before the ECO runs from 159.7 to 271.8 ps.
-The ECO's repair and route, the swap pass and the slice's sign-off
-had not ended when this record was written, so the slice's final
-timing, its drop under sign-off and its effect on the top are not
-known. The top has not been built on this slice.
+The ECO repaired hold with 210 buffers (551 new or resized cells) and
+routed again with no violation, and the swap pass took 46 cells to
+SLVT::
+
+  ECO swap start: setup -0.5 ps at slow, hold 4.8 ps at fast
+  ECO swap end: 46 threshold swaps, setup 9.1 ps at slow, hold 4.8 ps at fast
+
+On the extraction after the swaps, with the sign-off SDC, the slice
+meets setup by 9.1 ps at SS and hold by 4.8 ps at FF, more than the
+slice of commit 1e2e37e, so the straps cost no timing that the ECO
+could not recover. The slice's final stage, views and whole sign-off
+run had not ended when this record was written, so its drop under
+sign-off and under the project's script is not yet measured on this
+layout, and the top has not been built on it.

@@ -154,7 +154,7 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
      1e2e37e (0.621% VDD alone)
 73   clock trims, stages and checks  top      sign-off     +13.9     0          +6.1      0          0     9,528        ``make_signoff.rst``,
      of make signoff at 24f0d87                                                                                          ``flat_timing.rst``
-74   straps at the row ends in the   slice    detailed     -33.5     -2,882     -19.9     0          0     4,148        ``csr_slice_route.rst``
-     flow (ec3eb73), to the route    route
-     before the ECO
+74   straps at the row ends in the   slice    ECO          +9.1      0          +4.8      0          0     4,203        ``csr_slice_route.rst``
+     flow (ec3eb73), after the ECO
+     and its swap pass
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -18,10 +18,10 @@ SS) and hold (+6.1 ps at FF) in both modes, slew, DRC, LVS, `equiv`,
 whole runs ended OPEN. Over both levels, skew (89.8 ps at SS, 99.1 ps
 at FF), insertion delay and flat hold are met, and flat setup misses at
 one input by 8.4 ps. The drop over both levels misses on VDD (3.168% against 3%). The flow at the final commit adds
-supply straps at the slice's row ends. A slice has been built with
-them on its own through its detailed route (`runs/csr_slice_route.rst`,
-section 14), but its ECO and sign-off are not recorded, and the top has
-not been built on that slice. All misses are listed in `signoff/pending` and below. The
+supply straps at the slice's row ends. A slice built with them on its
+own meets setup (+9.1 ps at SS) and hold (+4.8 ps at FF) after its ECO
+(`runs/csr_slice_route.rst`, section 14), but its drop under sign-off
+is not yet measured, and the top has not been built on that slice. All misses are listed in `signoff/pending` and below. The
 RTL is frozen at commit 7bc3732; four changes since then are listed
 under RTL freeze.
 
@@ -76,7 +76,8 @@ ones are:
   from its nearest strap. Straps at the slice's row ends brought that
   slice to 0.621% and the drop over both levels to 2.215% in a trial on
   its routed database (`runs/ir_drop.rst`), and the flow now lays them. A
-  slice built with them has not yet reached its sign-off. The sign-off shares are missed too:
+  slice built with them meets setup and hold after its ECO, and has not
+  yet reached its sign-off. The sign-off shares are missed too:
   the top's is 3.04% and 3.31% against 1.9%, the slice's 1.259% and
   0.961% against 0.5%. Denser M5 straps over the whole slice cost 60 to
   120 ps of setup after routing.
