@@ -575,6 +575,10 @@ meets setup by 9.1 ps at SS and hold by 4.8 ps at FF, more than the
 slice of commit 1e2e37e, so the straps cost no timing that the ECO
 could not recover. The final stage and the views followed with the
 same figures. The slice's whole sign-off run was started after them and
-had not ended when this record was written, so its drop under sign-off
-and under the project's script is not yet measured on this layout, and
-the top has not been built on it.
+had not ended when this record was written. By then ``slack`` (36 of
+36 items), ``lvs``, ``equiv``, ``grid``, ``routing``, ``electrical``,
+``clocks``, ``sdc``, ``bench`` and ``coverage`` had passed, and
+``drc``, ``power``, ``ir``, ``rtl``, ``gatesim`` and ``mutants`` were
+still running. The slice's drop under sign-off and under the project's
+script is therefore not yet measured on this layout, and the top has
+not been built on it.
