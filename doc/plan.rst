@@ -384,6 +384,17 @@ trunks are brought within a few ps of their median arrival at the slice
 pins, and the top's earliest registers are slowed until none lies more
 than 85 ps before the latest slice flop. The hold ECO follows.
 
+The stack controller's clock is balanced to the mean arrival over both
+levels, which lies about 28 ps after the top's own mean because the
+slice flops outnumber the top's. A top register or clock gate that a
+stack input reaches therefore has less time than the top's own
+constraints give it, and a gate, which checks its enable one cell ahead
+of its registers, has the least. The same trim step counts the stack
+inputs from an estimate of the mean over both levels and slows the
+clock branch above each such register or gate until it has 25 ps of
+setup slack, as long as its registers stay 15 ps under the latest slice
+flop.
+
 The terms of each slice enable are registered one cycle ahead beside the
 gate, on a leaf balanced like the other top registers, while the gate
 itself is clocked near the root. The path from those registers to the gate

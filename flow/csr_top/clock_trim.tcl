@@ -255,6 +255,145 @@ puts [format "clock_trim: %d top clock cells slowed, top registers from %.1f to 
         $lifted [lindex $values 0] [lindex $values end]]
 
 # ======================================================================
+# Paths from the stack inputs
+# ======================================================================
+
+# Flat timing counts the stack inputs from the register nearest the
+# mean clock arrival over both levels, which lay 28 ps after the top's
+# own mean at commit 24f0d87. A clock gate also checks its enable one
+# cell ahead of its registers, so wr1_wready missed flat setup there by
+# 8.4 ps at SS. Here the stack inputs count from an estimate of that
+# mean, with each slice register at its clk pin plus the middle of the
+# slice's latency range. On the routed top of that commit the estimate
+# lay 17 ps after the top's mean, where flat timing found 28 ps, so
+# every register or gate that a stack input reaches is given 25 ps of
+# setup slack. The clock cell nearest it is slowed to RVT, then the next
+# one up, while the registers under that cell stay 15 ps under the
+# latest slice register.
+set input_margin 25.0
+set stack_inputs [get_ports {edge_tvalid edge_tdata* edge_tkeep* edge_tlast wr*_awready wr*_wready wr*_bvalid wr*_bresp* wr*_bid*}]
+
+set netlist [file join $::env(TOP_SLICE_VIEWS) csr_slice.v]
+set handle [open $netlist]
+set slice_registers [regexp -all -line {^\s*SDFH\w+ } [read $handle]]
+close $handle
+if {!$slice_registers} {
+  error "clock_trim.tcl: no scan register in $netlist"
+}
+set slice_middle [expr {($slice_early + $slice_late) / 2.0}]
+set pin_sum [::tcl::mathop::+ {*}[lmap pin $pins {arrival $pin}]]
+set sum [expr {$slice_registers * ($pin_sum + [llength $pins] * $slice_middle)}]
+foreach register $registers {
+  set sum [expr {$sum + [arrival $register]}]
+}
+set both_mean [expr {$sum / ([llength $registers] + [llength $pins] * $slice_registers)}]
+set top_mean [expr {[::tcl::mathop::+ {*}[lmap register $registers {arrival $register}]] / [llength $registers]}]
+puts [format "clock_trim: mean clock arrival %.1f ps over both levels (estimate), %.1f ps over the top" $both_mean $top_mean]
+
+set_input_delay -clock clk -max [expr {450.0 + $both_mean}] $stack_inputs
+
+# Endpoints that a stack input reaches under the margin, by instance or
+# port, with their worst slack in ps
+proc short_ends {} {
+  set short [dict create]
+  foreach end [find_timing_paths -from $::stack_inputs -path_delay max -corner slow \
+                 -group_path_count 100000 -endpoint_path_count 1 -slack_max $::input_margin] {
+    set pin [get_full_name [$end pin]]
+    set inst [expr {[$::block findITerm $pin] eq "NULL" ? $pin : [file dirname $pin]}]
+    set slack [expr {[$end slack] * 1e12}]
+    if {![dict exists $short $inst] || [dict get $short $inst] > $slack} {
+      dict set short $inst $slack
+    }
+  }
+  return $short
+}
+
+# Clock cells above a pin, nearest first, up to the root
+proc cells_above {pin} {
+  set cells {}
+  set net [[$::block findITerm $pin] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq "clock_root"} {
+      break
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      error "clock_trim.tcl: [$inst getName] ($master) in the clock path of $pin"
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+set input_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set short [short_ends]
+  if {![dict size $short]} {
+    puts [format "clock_trim: input round %d, no input path under %.1f ps" $round $input_margin]
+    break
+  }
+  set worst [tcl::mathfunc::min {*}[dict values $short]]
+  puts [format "clock_trim: input round %d, %d endpoints under %.1f ps, worst %.1f ps" \
+          $round [dict size $short] $input_margin $worst]
+
+  set highest [dict create]
+  foreach register $registers {
+    set value [arrival $register]
+    foreach inst [dict get $above $register] {
+      set name [$inst getName]
+      if {![dict exists $highest $name] || [dict get $highest $name] < $value} {
+        dict set highest $name $value
+      }
+    }
+  }
+
+  set chosen [dict create]
+  dict for {end slack} $short {
+    if {[$block findITerm $end/CLK] eq "NULL"} {
+      continue
+    }
+    foreach inst [cells_above $end/CLK] {
+      if {[flavour $inst] eq "R" || [twin $inst R] eq ""} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict exists $highest $name] && [dict get $highest $name] > $ceiling - 15.0} {
+        break
+      }
+      dict set chosen $name $inst
+      break
+    }
+  }
+  if {![dict size $chosen]} {
+    break
+  }
+  dict for {name inst} $chosen {
+    swap $inst [twin $inst R]
+    incr input_swaps
+  }
+}
+set short [short_ends]
+set worst [expr {[dict size $short] ? [tcl::mathfunc::min {*}[dict values $short]] : $input_margin}]
+puts [format "clock_trim: %d clock cells slowed for the inputs, %d endpoints under %.1f ps, worst %.1f ps" \
+        $input_swaps [dict size $short] $input_margin $worst]
+set values [lsort -real [lmap register $registers {arrival $register}]]
+puts [format "clock_trim: top registers from %.1f to %.1f ps" [lindex $values 0] [lindex $values end]]
+report_checks -from $stack_inputs -path_delay max -corner slow -group_path_count 6 -endpoint_path_count 1 -format end
+
+# The SDC's own input delays again, for the results below
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# ======================================================================
 # Result
 # ======================================================================
 

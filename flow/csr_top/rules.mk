@@ -159,7 +159,7 @@ do-trim-top:
 	rm -f $(TOP_RESULT)/5_3_trim.odb
 	@$(call top_eco_step,eco_extract,5_route.odb,5_3_trim)
 	@$(call top_eco_step,clock_trim,5_route.odb,5_3_trim)
-	@grep -E "^clock_trim: (slice|top|round|worst|[0-9]+ )" $(TOP_LOG)/5_3_trim_clock_trim.log
+	@grep -E "^clock_trim: (slice|top|round|mean|input|worst|[0-9]+ )" $(TOP_LOG)/5_3_trim_clock_trim.log
 	cp $(TOP_RESULT)/5_3_trim.odb $(TOP_TRIM)
 
 # ======================================================================
