@@ -11,7 +11,7 @@ csr_slice,bench_two_slice_start_ns,4737.5
 csr_slice,cell_area_um2,4177.24
 csr_slice,core_area_um2,16826
 csr_slice,die_area_um2,17988.7
-csr_slice,excepted_endpoints,3780
+csr_slice,excepted_endpoints,3792
 csr_slice,exceptions,12
 csr_slice,hold_slack_ns,0.001107
 csr_slice,max_delays_ns,1
