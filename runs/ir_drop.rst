@@ -282,3 +282,47 @@ routed slice of commit 1e2e37e with straps added after routing, which
 the flow cannot do. The flow lays them at the floorplan, after
 ``pdngen``, so the slice must be placed and routed again around them
 before its sign-off can confirm the figure.
+
+Grid trials at the slice's macros
+=================================
+
+The slice built with the row-end straps (commit ec3eb73) dropped 0.724%
+on VDD and 0.759% on VSS in its whole sign-off run, against its 0.5%
+share. Its worst nodes are the supply terminals of the tag macro
+(5.07 mV) and of the four combining-buffer data banks (3.92 mV), while
+no standard cell drops more than 2.12 mV. The current files of the
+``ir`` check show the macro's current running along its own M4 pin
+stripes, which are 0.096 um wide (about 5 ohm per um), to the macro
+grid's M5 straps at a 2.7 um pitch, and from there to the M6 straps at
+5.4 um, which are the slice's supply pins and the check's sources.
+
+Two changes were added in turn to a copy of the slice's final database
+by scratch scripts, and ``signoff run signoff/csr_slice.toml --only ir``
+was run on each with its own output folder. The first adds an M6 pair
+midway between each two pairs of the core grid (2.7 um pitch), each
+strap also a supply pin, with a VIA56 at every M5 strap of its net
+that it crosses (38 straps, 1,461 vias). The second adds, on top of
+the first, an M5 pair midway between each two pairs of the macro grid
+over every macro (1.35 um pitch), with a VIA45 to each M4 pin stripe of
+its net and a VIA56 to each M6 strap that it crosses (94 straps, 5,866
+vias). The table gives the worst node of each rail.
+
+=================================== ============ ============ ===========================
+grid                                VDD          VSS          worst node
+=================================== ============ ============ ===========================
+as built (sign-off of ec3eb73)      0.724%       0.759%       tag macro
+M6 at 2.7 um                        0.526%       0.523%       tag macro
+M6 at 2.7 um, macro M5 at 1.35 um   0.304%       0.304%       tag macro; VSS a filler
+=================================== ============ ============ ===========================
+
+With both changes the slice meets its 0.5% share with 0.2 points to
+spare, and the check noted that nothing failed under the slice's pending
+row. M6 carries no signal in the slice, so the denser M6 straps cost no
+routing. The denser M5 straps over the macros take M5 tracks that
+signals use over the macros, and they were added here after routing,
+over existing wires, so the database was not legal. The flow must lay
+both in ``pdn.tcl`` and route the slice again before its sign-off can
+confirm the figure and show what the M5 straps cost in timing. The
+slice's supply pins would also double, which gives the top's M7 twice
+as many connections into each slice. The trials were not carried into
+the flow, so the hand-off slice keeps the grid of commit ec3eb73.
