@@ -385,3 +385,57 @@ paths (a trial on the database of commit ce91cd6 changed two cells and
 left them at +16.1 ps). Slowing the clock branch of the gates that
 these inputs enable, as the trims do for the early registers, is the
 remedy that is left. It has not been run.
+
+Trims for the stack inputs
+==========================
+
+Commit 4d267b9 adds a third part to ``clock_trim.tcl``. It times the
+stack inputs (``edge_`` and the write-port inputs) from an estimate of
+the mean clock arrival over both levels rather than from the SDC's
+reference register, and slows to RVT the clock cell nearest each top
+register or clock gate that such an input reaches with less than 25 ps
+of setup slack. A cell is passed over when a register under it would
+come within 15 ps of the latest slice register. The estimate takes
+every slice register at its ``clk`` pin plus the middle of the slice's
+latency range from its slow view, with the count of scan registers in
+the slice's netlist.
+
+The stage was run by hand on the routed top of commit 24f0d87 (its
+``csr_top.route.odb`` and the extraction of its trim stage), in several
+versions. The first versions kept the SDC's input delays, which count
+from the register nearest the top's own mean. Read once, before the
+lifts, that reference stayed put while the lifts moved the mean, so
+the slack they showed was about 10 ps too high. Read again in every
+round, the reference followed each lift, and 61 swaps left the worst
+setup of the top at -30.8 ps. The committed version counts from the
+estimate over both levels, which the top's lifts hardly move. Its log on
+that database::
+
+  clock_trim: mean clock arrival 512.9 ps over both levels (estimate), 495.7 ps over the top
+  clock_trim: input round 1, 49 endpoints under 25.0 ps, worst 0.4 ps
+  clock_trim: input round 2, 26 endpoints under 25.0 ps, worst 8.9 ps
+  clock_trim: input round 3, 12 endpoints under 25.0 ps, worst 15.3 ps
+  clock_trim: input round 4, 2 endpoints under 25.0 ps, worst 22.8 ps
+  clock_trim: 35 clock cells slowed for the inputs, 2 endpoints under 25.0 ps, worst 22.8 ps
+  clock_trim: worst setup -6.7 ps at slow, hold -7.0 ps at fast, 1.7 ps in shift
+
+The table compares the stage's end with and without the new part, on
+the same database and before the hold ECO.
+
+================================= ============ ============
+figure                            24f0d87      4d267b9
+================================= ============ ============
+cells changed                     95           130
+worst input path, estimate (ps)   +0.4         +22.8
+worst setup at SS (ps)            -6.7         -6.7
+worst hold at FF (ps)             -1.0         -7.0
+================================= ============ ============
+
+The two paths left under 25 ps end at the outstanding-write counters,
+whose clock cells are RVT already. The estimate puts the mean over both
+levels 17 ps after the top's own, where flat timing found 28 ps on the
+final layout, so the margin of 25 ps is meant to cover that error as
+well. The new hold misses lie on scan paths between drain-chain
+registers, which the hold ECO repairs. Flat timing after the ECO is
+the only test of the change. The stage first runs in ``make signoff``
+at commit 4d267b9 (run record of make signoff, section 1).

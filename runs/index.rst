@@ -154,7 +154,15 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
      1e2e37e (0.621% VDD alone)
 73   clock trims, stages and checks  top      sign-off     +13.9     0          +6.1      0          0     9,528        ``make_signoff.rst``,
      of make signoff at 24f0d87                                                                                          ``flat_timing.rst``
-74   straps at the row ends in the   slice    ECO          +9.1      0          +4.8      0          0     4,203        ``csr_slice_route.rst``
-     flow (ec3eb73), after the ECO
-     and its swap pass
+74   straps at the row ends in the   slice    sign-off     +9.1      0          +4.8      0          0     4,203        ``csr_slice_route.rst``
+     flow (ec3eb73), whole run in
+     make signoff at c1480cc
+     (0.724% VDD)
+75   top clock trims with the stack  top      detailed     -6.7      not kept   -7.0      \-         \-    not kept     ``flat_timing.rst``
+     inputs, trial on the routed              route
+     top of 24f0d87
+76   slice grid trials at the        slice    sign-off     \-        \-         \-        \-         \-    4,203        ``ir_drop.rst``
+     macros on its final database             (ir only)
+     (0.304% with M6 at 2.7 um and
+     macro M5 at 1.35 um)
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================
