@@ -165,4 +165,7 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
      macros on its final database             (ir only)
      (0.304% with M6 at 2.7 um and
      macro M5 at 1.35 um)
+77   make signoff at 4d267b9 (top    top      sign-off     +7.4      0          +4.1      0          \-    9,697        ``make_signoff.rst``,
+     on the row-end slice, input              (partial)                                                                 ``flat_timing.rst``
+     trims)
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

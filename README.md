@@ -9,20 +9,19 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 (`csr_top`), in ASAP7 at 1.0 GHz.
 
 **The design is not signed off.** Both levels are at GDS. The hand-off
-layouts come from the steps of `make signoff` at commit 24f0d87 (run
-record `runs/make_signoff.rst`, section 1). The slice meets setup
-(+5.4 ps at SS), hold (+1.1 ps at FF), DRC, LVS, `equiv` and `rtl`, and
-misses only its static drop share. The top meets setup (+13.9 ps at
-SS) and hold (+6.1 ps at FF) in both modes, slew, DRC, LVS, `equiv`,
-`rtl` and the power ratios, and misses its static drop share. Both
-whole runs ended OPEN. Over both levels, skew (89.8 ps at SS, 99.1 ps
-at FF), insertion delay and flat hold are met, and flat setup misses at
-one input by 8.4 ps. The drop over both levels misses on VDD (3.168% against 3%). The flow at the final commit adds
-supply straps at the slice's row ends. A slice built with them on its
-own meets setup (+9.1 ps at SS) and hold (+4.8 ps at FF) after its ECO
-(`runs/csr_slice_route.rst`, section 14), but its drop under sign-off
-is not yet measured, and the top has not been built on that slice. All misses are listed in `signoff/pending` and below. The
-RTL is frozen at commit 7bc3732; four changes since then are listed
+layouts come from `make signoff` at commit 4d267b9 (run record
+`runs/make_signoff.rst`, section 1), whose slice has supply straps at
+its row ends and whose top has clock trims for the stack inputs. The
+slice meets setup (+9.1 ps at SS), hold (+4.8 ps at FF), DRC, LVS,
+`equiv` and `rtl`, and misses its static drop share (0.724% against
+0.5%). Its `record` check failed on a count that moved by 0.3%, and the
+figures were renewed. Over both levels, setup (+8.3 ps at SS), hold
+and insertion delay are met, and skew misses at FF (106.9 ps) because
+of the slice's own tree. The top's sign-off, the scan shift and
+four-state runs and the drop over both levels had not ended at the last
+landing, so the figures of the top below still come from the run at
+commit 24f0d87. All misses are listed in `signoff/pending` and below.
+The RTL is frozen at commit 7bc3732; four changes since then are listed
 under RTL freeze.
 
 ![Routed top: two rows of four slices about the spine, top-level wiring shown](runs/csr_top_final.png)
@@ -45,19 +44,19 @@ run` at each level and its own checks. The run records are in `runs/`.
 | top size | plan 17,000 cells, ceiling 34,000 x 1.5 | 40,108 cells after synthesis | whole `signoff run`, top |
 | flops behind a clock gate | at least 95% each level | slice 98.9%, top 97.7% | `scripts/check_cells.py` on the final netlists |
 | SLVT share | at most 28% each level | slice 5.8%, top 3.3% | `scripts/check_cells.py` on the final netlists |
-| slice setup | no negative slack | +5.4 ps at SS | whole `signoff run`, slice |
-| slice hold | no negative slack | +1.1 ps at FF | whole `signoff run`, slice |
+| slice setup | no negative slack | +9.1 ps at SS (make signoff at 4d267b9) | whole `signoff run`, slice |
+| slice hold | no negative slack | +4.8 ps at FF (make signoff at 4d267b9) | whole `signoff run`, slice |
 | top setup | no negative slack | +13.9 ps at SS | whole `signoff run`, top |
 | top hold | no negative slack | +6.1 ps at FF | whole `signoff run`, top |
 | top slew and clock slew | 0.32 ns (slice inputs 0.2 ns), 60 ps | met | whole `signoff run`, top |
 | top global route | no overflow | 0 overflow | `make groute-top` in `make signoff` |
-| clock skew, both levels | at most 100 ps | 89.8 ps SS, 99.1 ps FF, 90.7 ps TT (spread of clock arrival) | `scripts/flat_timing.py` |
-| insertion to slice flops | at most 600 ps | 573.8 ps SS, 405.0 ps FF, 465.0 ps TT | `scripts/flat_timing.py` |
-| flat setup and hold | no negative slack | setup -8.4 ps SS (input `wr1_wready` into a write-port clock gate), hold +1.1 ps FF; across the boundary, setup +77.9 ps SS and hold +4.9 ps FF into the slices, +8.6 ps FF out of them | `scripts/flat_timing.py` |
+| clock skew, both levels | at most 100 ps | 86.7 ps SS, 106.9 ps FF (fails), 97.4 ps TT (spread of clock arrival, make signoff at 4d267b9) | `scripts/flat_timing.py` |
+| insertion to slice flops | at most 600 ps | 582.5 ps SS, 416.0 ps FF, 474.8 ps TT (make signoff at 4d267b9) | `scripts/flat_timing.py` |
+| flat setup and hold | no negative slack | setup +8.3 ps SS, hold +1.7 ps SS and +4.1 ps FF; across the boundary, hold +6.9 ps FF into the slices, +6.0 ps FF out of them (make signoff at 4d267b9) | `scripts/flat_timing.py` |
 | DRC and LVS | clean | clean at both levels | whole `signoff run`, each level |
-| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 1.259% VDD, 0.961% VSS; top 3.04% VDD, 3.31% VSS | whole `signoff run`, each level |
+| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.724% VDD, 0.759% VSS; top 3.04% VDD, 3.32% VSS (make signoff at 4d267b9; slice 0.304% in a grid trial) | whole `signoff run`, each level |
 | static IR drop over both levels | 3% at 1.25 x full load | 3.168% VDD, 2.734% VSS (2.215% and 2.056% in a trial with straps at the slice's row ends) | `scripts/ir_drop.tcl` |
-| idle / two-slice power | 15% / 40% of full load | 7.7% / 32.7% (5.99 and 25.48 mW against 78.00 mW) | `scripts/power_ratios.py` on the final netlists with SPEF |
+| idle / two-slice power | 15% / 40% of full load | 7.6% / 32.6% (5.952 and 25.500 mW, make signoff at 4d267b9) | `scripts/power_ratios.py` on the final netlists with SPEF |
 | control outputs known after reset | no unknown | none unknown | `scripts/fourstate.sh` (Icarus) |
 | scan shift | every chain | slice 5 of 5, top 41 of 41 (57,035 flops) | `scripts/scan_shift.py` on the final netlists |
 
