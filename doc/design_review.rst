@@ -130,13 +130,14 @@ fix and the run that must pass before the row is closed.
      - The top's registers hang from leaf trees balanced to the slice
        flops, so both levels have one mean arrival.
      - flat timing script (skew at each corner, boundary paths)
-     - closed: after the clock trims of the routed top, the flat timing
-       script reads 89.8 ps of skew at SS, 99.1 ps at FF and 90.7 ps at
-       TT, and meets setup and hold across the boundary at every corner
-       (layouts of the run at commit 24f0d87, run records of ``make
-       signoff``, section 1, and of flat timing); skew is the spread of
-       clock arrival at each corner, and the same layouts read 160.6 ps
-       at SS with the on-chip variation of the whole tree added
+     - open: on the hand-off layouts of ``make signoff`` at commit
+       4d267b9 the flat timing script reads 106.9 ps of skew at FF
+       against the specification's 100 ps, with 86.7 ps at SS and
+       97.4 ps at TT. The miss comes from the slice's own tree, which
+       spans 107.7 ps of latency at SS. Setup over
+       both levels is +8.3 ps at SS, and hold and the boundary paths are
+       met (run records of ``make signoff``, section 1, and of flat
+       timing).
    * - R11
      - With the root at the west end, the trunk to slice 3 is about 627 um.
        The top needs at least 374 ps, and the total is about 604 ps, or

@@ -136,13 +136,14 @@ port                 dir    width   clock      use
 
 Lane ``k`` of ``edge_tdata`` holds one edge, source in bits ``64k+31`` to
 ``64k`` and destination in bits ``64k+63`` to ``64k+32``. A lane is
-accepted when all eight of its keep bits are 1 and is empty when all are 0.
-A lane with mixed keep bits is dropped and counted in ``ERR_KEEP`` alone,
-whatever its source. A lane
-whose source lies outside ``WINDOW_BASE`` to ``WINDOW_BASE + 8191`` is
-dropped and counted in ``ERR_WINDOW``, in both passes. A beat with
-``edge_tlast`` = 1 ends the pass after its own lanes. A beat may have no
-valid lane, so a pass can end on an empty beat.
+accepted when all eight of its keep bits are 1 and is empty when all
+are 0. A beat is accepted when ``edge_tvalid`` and ``edge_tready`` are
+both high, whatever its lanes. A lane with mixed keep bits is dropped and
+counted in ``ERR_KEEP`` alone, whatever its source. A lane whose source
+lies outside ``WINDOW_BASE`` to ``WINDOW_BASE + 8191`` is dropped and
+counted in ``ERR_WINDOW``, in both passes. A beat with ``edge_tlast`` = 1
+ends the pass after its own lanes. A beat may have no valid lane, so a
+pass can end on an empty beat.
 
 ``edge_tready`` is high only in pass one or pass two of a window, and only
 while the ingress has room. It is low in the cycle after the beat with
@@ -152,7 +153,8 @@ pass two until the next ``START``, it is low.
 
 The host must send the same multiset of edges in both passes. Pass two
 may use another order. If it does not, positions run into the next source's
-range and the results are undefined, but the builder does not hang.
+range and the results are undefined, but the builder does not hang and
+the next window is not affected.
 
 2.2 Write ports
 ---------------
@@ -170,7 +172,7 @@ the count but no error counter, since those are in reset.
 
 ``wr0`` carries the lines of slices 0 to 3 and the closing row pointer, and
 ``wr1`` those of slices 4 to 7. The drain chain of each row gives each of
-its four slices at least a quarter of the port's cycles when all four have
+its four slices at least a quarter of the port's writes when all four have
 lines waiting.
 
 3 Window sequence
@@ -300,6 +302,10 @@ Control and status travel on a daisy chain clocked by ``ring_clk``:
 ``ring_out`` of the top. Each node adds one ``ring_clk`` cycle when it
 forwards a word.
 
+At every node, reads of unlisted addresses return 0, and writes to them,
+or to read-only registers, are ignored. Bits that a table does not name
+read 0 and ignore writes.
+
 5.1 Ring word
 -------------
 
@@ -352,17 +358,22 @@ A core-side read returns the register's value in the cycle of the access.
 A core-side write to a counter that the core is incrementing in the same
 cycle wins over the increment.
 
+At the rated clocks each node that serves a word adds three ``ring_clk``
+cycles to its trip, whether the slice clock runs or is gated. A word that
+no node serves returns after 9 cycles, a word served by one node after 12
+and a broadcast write after 33. After a core reset a served word also
+waits for the clear.
+
 5.3 Top registers (node 0)
 --------------------------
 
-All registers are 32 bits wide. Reads of unlisted addresses return 0, and
-writes to them, or to read-only registers, are ignored. Counters stop at
-their maximum. ``PASS1_CYCLES`` and ``PASS2_CYCLES`` count both ends, so
-``N`` beats accepted in ``N`` consecutive cycles read ``N``.
-``WINDOW_EDGES`` is updated when the slice totals are combined. A
-``START`` written while a window is active is ignored. Because the core
-side serves only after the reset clear, a served read of ``STATUS`` always
-shows ``READY`` = 1. A write of any value clears an error counter.
+All registers are 32 bits wide. Counters stop at their maximum.
+``PASS1_CYCLES`` and ``PASS2_CYCLES`` count both ends, so ``N`` beats
+accepted in ``N`` consecutive cycles read ``N``. ``WINDOW_EDGES`` is
+updated when the slice totals are combined. A ``START`` written while a
+window is active is ignored. Because the core side serves only after the
+reset clear, a served read of ``STATUS`` always shows ``READY`` = 1. A
+write of any value clears an error counter.
 
 The table lists the top's registers.
 
@@ -372,7 +383,9 @@ address name             access reset         content
 0x00    ``ID``           R      0xC5B0_0100   identification
 0x01    ``CONTROL``      RW     0             bit 0 ``START``: write 1 to start a window, reads 1 until it
                                               is done. Bit 1 ``END_PASS``: write 1 to end the current pass
-                                              as a beat with ``edge_tlast`` would, reads 0
+                                              as a beat with ``edge_tlast`` would, reads 0, ignored when no
+                                              pass runs, so a write of both bits while idle only starts a
+                                              window
 0x02    ``STATUS``       R/W1C  0             bit 0 ``READY`` (reset clear finished), bit 1 pass one,
                                               bit 2 pass two, bit 3 window active, bit 8 ``DONE``
                                               (sticky, write 1 to clear)
@@ -383,8 +396,10 @@ address name             access reset         content
 0x07    ``MAP_BASE``     RW     0             new-ID map, byte address bits 39 to 8
 0x08    ``WINDOW_COUNT`` R      0             windows completed
 0x09    ``WINDOW_EDGES`` R      0             ``total`` of the last window
-0x0A    ``PASS1_CYCLES`` R      0             cycles from the first to the last accepted beat, pass one
-0x0B    ``PASS2_CYCLES`` R      0             the same for pass two
+0x0A    ``PASS1_CYCLES`` R      0             cycles from the first to the last accepted beat, pass one,
+                                              0 after a pass without an accepted beat
+0x0B    ``PASS2_CYCLES`` R      0             the same for pass two, 0 after a pass without an accepted
+                                              beat
 0x10    ``ERR_WINDOW``   R/WC   0             lanes dropped for a source outside the window
 0x11    ``ERR_KEEP``     R/WC   0             lanes dropped for mixed keep bits
 0x12    ``ERR_BRESP``    R/WC   0             B responses other than OKAY, both ports
@@ -401,8 +416,9 @@ The table lists each slice's registers. ``BUCKETS`` is 24.
 address      name             access reset          content
 ============ ================ ====== ============== =========================================================
 0x00         ``SLICE_ID``     R      0xC5B0_5100    identification
-0x01         ``SLICE_STATUS`` R/W1C  0              bits 3 to 0 phase, bit 8 ``PROTOCOL`` (sticky),
-                                                    bit 9 ``OVERFLOW`` (sticky, a position above 2^31 - 1)
+0x01         ``SLICE_STATUS`` R/W1C  0              bits 3 to 0 phase (0 to 7, text below), bit 8
+                                                    ``PROTOCOL`` (sticky), bit 9 ``OVERFLOW`` (sticky, a
+                                                    position above 2^31 - 1)
 0x02         ``PASS1_EDGES``  R      0              edges counted in the last pass one
 0x03         ``PASS2_EDGES``  R      0              edges placed in the last pass two
 0x04         ``STALLS``       R/WC   0              cycles in which a bank conflict held the input
@@ -410,6 +426,11 @@ address      name             access reset          content
 0x40 + b     ``THRESH[b]``    RW     2^(22 - b)     threshold of bucket b, b = 0 to ``BUCKETS`` - 2
 0x80 + b     ``COUNT[b]``     R      0              vertices in bucket b in the last window
 ============ ================ ====== ============== =========================================================
+
+The phase field reads 0 during the bank clear and otherwise the number of
+the phase of section 3 that the slice is in (1 to 7). An idle slice reads
+1, and a slice that has finished its map writing reads 6 until the END of
+pass two.
 
 The reset thresholds give bucket ``b`` the degrees from 2^(22-b) upwards
 and the last bucket the vertices of degree 0. ``PASS1_EDGES`` counts the
@@ -527,17 +548,24 @@ their contents, because they are in the core domain.
 Both resets low together are the power-on reset. They clear everything,
 including the write ports' valids and outstanding counts, without
 finishing any handshake. The stack controller is reset with the chip at
-the same time.
+the same time. From the fifth ``clk`` edge at which both pins are low,
+``bready`` of both ports is 0, and from the sixth the AW and W valids of
+both ports are low. ``bready`` is 1 again from the fifth ``clk`` edge
+after either pin rises.
 
 7.4 Minimum lengths
 -------------------
 
 A reset shorter than its minimum may leave a stage uncleared. A reset
-takes effect at the ports within five cycles of its clock after the pin
-falls: ``edge_tready`` is low and no new AW or W transfer begins from the
-fifth ``clk`` edge on. After ``ring_rst_n`` rises, the host sends its first
-ring word no earlier than eight ``ring_clk`` cycles later. The figures
-are derived in the plan.
+takes effect at the ports within six cycles of its clock after the pin
+falls, and its edges are counted from the first one after the fall.
+``edge_tready`` is low from the fifth ``clk`` edge on. A write port can
+still present a new write at the fifth ``clk`` edge and begins none from
+the sixth. Such a write belongs to the aborted window and carries its own
+address and data. ``ring_out_valid`` is low from the sixth ``ring_clk``
+edge on, and a word that comes out before then is complete. After
+``ring_rst_n`` rises, the host sends its first ring word no earlier than
+eight ``ring_clk`` cycles later. The figures are derived in the plan.
 
 =============== ============================ =======================================
 reset           minimum length               covers

@@ -28,9 +28,11 @@ write ports and the head of the register ring.
 The results, the ports and registers of both levels, the ordering rules
 and the resets as seen at the ports are defined in the interface
 specification. The builder is implemented in ASAP7, with the slice
-hardened once and placed eight times in the top. No run has been made yet,
-so the figures below are planned. Figures that rest on the typical-only
-macro models are estimates.
+hardened once and placed eight times in the top. The cell counts, areas,
+lengths and budgets in the tables below are planned. Figures that the
+text quotes from runs, such as the synthesis results of section 3, are
+measured, and the run records give them with their runs. Figures that
+rest on the typical-only macro models are estimates.
 
 2 Levels, clocks, modes and resets
 ==================================
@@ -142,13 +144,14 @@ specification, section 6.3.
 ---------------------------
 
 After the END of pass one the scan walks the 1,024 vertices in order, one
-a cycle. It adds each count into a running exclusive prefix sum and writes
-the local offset into the cursor, keeping the count. One vertex a cycle
-needs only one set of 23 comparators, and the scan takes about 1,030
-cycles. In the same sweep each vertex is binned into its bucket by
-comparing its count with ``THRESH`` (interface specification, section
-1.1), and the bucket counts are kept. The slice
-total goes to the top on ``sum_`` when the sweep ends.
+a cycle. It adds each count into a running exclusive prefix sum, and in
+the same sweep it bins each vertex into its bucket by comparing its count
+with ``THRESH`` (interface specification, section 1.1) and keeps the
+bucket counts. The scan writes the local offset into the cursor half of
+the vertex's counter word and the bucket into the count half. One vertex
+a cycle needs only one set of 23 comparators, and the scan takes about
+1,030 cycles. The slice total goes to the top on ``sum_`` when the sweep
+ends.
 
 3.4 Bucket exchange
 -------------------
@@ -164,16 +167,21 @@ A slice therefore has at most one ``sum_`` word outstanding, and ``sum_``
 needs no flow control. The combine holds one register per slice. Once all
 eight registers hold the count of bucket ``b``, it forms
 ``WINDOW_BASE + bucket_base(b, s)`` for each slice, adds the eight counts
-to its running sum and sends the eight BASE words. With 24 buckets the
-exchange takes 24 round trips of about 12 cycles each.
+to its running sum and sends the eight BASE words. Because it forms and
+sends them one a cycle, each of the 24 round trips takes about 18 cycles
+and the exchange about 450 cycles, counted from the write of
+``row[8192]`` to the first row-pointer line (1,053 and 1,503 cycles after
+the end of pass one in a measured window).
 
 3.5 Map writing
 ---------------
 
 The BASE of the last bucket starts a sweep over the 1,024 vertices, one a
-cycle. Each vertex is binned again from its count, and its new ID is the
-base of its bucket plus the cursor of that bucket, which counts up in
-vertex order. Every four IDs are written as one row of the 256x128
+cycle. Each vertex takes its bucket from the count half of its counter
+word, which the sweep then clears, so a ``THRESH`` write after the scan
+leaves the map unchanged (interface specification, section 6.5). Its new
+ID is the base of its bucket plus the cursor of that bucket, which counts
+up in vertex order. Every four IDs are written as one row of the 256x128
 macro. The same read gives the row pointers, ROWBASE plus the local
 offset, eight to a line, and these leave as row-pointer lines. After the
 sweep the map is read back two rows to a line and drained as map lines.
@@ -221,7 +229,7 @@ no.  phase          planned length in ``clk`` cycles
 1    pass one       ``E`` / 8
 2    scan           about 1,030
 3    slice bases    about 12
-4    bucket bases   about 24 x 12
+4    bucket bases   about 450 (24 x 18)
 5    map writing    at least about 1,024, set by the write ports
 6    pass two       ``E`` / 8 with sources in order, less with random order
 7    flush          up to 256 lines on each write port
@@ -433,8 +441,13 @@ cycle.
 
 The slice's timing views take their arcs with an ideal edge at each
 input. Each data input of a view therefore carries a ``max_transition``
-of 200 ps, which the top's slew repair meets. The clock inputs are held
-by the clock-path slew limit of the top's constraints.
+of 200 ps, which the top's slew repair meets. The clock inputs carry no
+such limit. The top's constraints set no ``max_transition`` in either
+mode, and the sign-off limit on clock slew covers the clock pins of
+registers at the typical corner, not the sixteen clock pins of the slices
+(``clk`` and ``ring_clk`` of each). The edge at those pins is judged only
+by the flat timing over both levels, which reads each slice's netlist and
+parasitics and therefore sees a slow edge as latency, skew and slack.
 
 Each output arc of a view is the latest path to that output, because
 ``write_timing_model`` writes the maximum arrival. At FF this is up to
@@ -587,9 +600,10 @@ any disabled macro      0.3 mW
 ======================= ====================== ======================
 
 The 64x64 and 64x28 get nothing, because their Liberty power already
-exceeds their figure. A project script is planned that computes the drop
-on the specification's basis (1.25 times full load, each macro at its
-figure in the table) and draws the IR maps.
+exceeds their figure. A project script (``scripts/ir_drop.tcl``, run by
+``make ir-drop``) computes the drop on the specification's basis (1.25
+times full load, each macro at its figure in the table) and draws the IR
+maps.
 
 11 Power targets
 ================

@@ -7,7 +7,8 @@
 # input, so the parent must keep the edges there short: without a limit,
 # the top left a 762 ps edge on one input of slice 3, and the hold
 # buffer behind that pin took 331 ps where the model counted none. Clock
-# inputs keep the clock-path limit of the parent's SDC.
+# inputs get no limit here, and the parent's SDC sets none. Only flat
+# timing over both levels judges their edge.
 proc liberty_input_slew {lib_file limit_ps} {
   set handle [open $lib_file]
   set text [read $handle]

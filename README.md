@@ -62,10 +62,10 @@ run` at each level and its own checks. The run records are in `runs/`.
 
 ## Closed and open
 
-Closed in `doc/design_review.rst` are the findings that the RTL runs
-cover, the reset cases on the final netlists of both levels (R3 to R5,
-S1), the top's routing congestion (R9), the skew over both levels (R10)
-and the insertion delay (R11). Open is the drop (R12). The misses are
+Closed in the design review are the findings that the RTL runs cover,
+the reset cases on the final netlists of both levels (R3 to R5, S1), the
+top's routing congestion (R9) and the insertion delay (R11). Open are
+the skew over both levels (R10) and the drop (R12). The misses are
 listed with their figures and causes in `signoff/pending`. The main
 ones are:
 
@@ -80,12 +80,10 @@ ones are:
   the top's is 3.04% and 3.31% against 1.9%, the slice's 1.259% and
   0.961% against 0.5%. Denser M5 straps over the whole slice cost 60 to
   120 ps of setup after routing.
-- Flat timing misses setup by 8.4 ps at SS on the input `wr1_wready`
-  into a write-port clock gate. Over both levels the port's budget
-  counts from the mean clock arrival of all registers, which lies about
-  28 ps after the top's own mean, and the gate's clock pin lies one cell
-  ahead of its registers. The top alone meets it. Skew is met with
-  0.9 ps to spare at FF, since the clock trims are aimed at SS.
+- Flat timing misses skew at FF (106.9 ps), between registers inside
+  slices 6 and 0, because the slice's own tree spans 107.7 ps of
+  latency at SS. Setup (+8.3 ps at SS), hold and insertion delay over
+  both levels are met.
 - The slice's timing views give each output its latest path, so at FF
   the top alone reads paths from a slice up to 21 ps better than flat
   timing does. The top's hold ECO derates the slice arcs early to 0.88
