@@ -388,9 +388,11 @@ The trunks and the top's tree are balanced at the clock tree stage on
 estimated wires, which are off by up to 40 ps once the top is routed.
 After routing, the tree's cells change threshold flavour on the
 extracted parasitics, which changes their delay and no wire. The
-trunks are brought within a few ps of their median arrival at the slice
-pins, and the top's earliest registers are slowed until none lies more
-than 85 ps before the latest slice flop. The hold ECO follows.
+trunks are brought within a few ps of the median arrival at the slice
+pins at SS and at FF together, since SLVT and RVT cells change their
+delay by different shares between the corners. The top's earliest
+registers are then slowed until none lies more than 85 ps before the
+latest slice flop. The hold ECO follows.
 
 The stack controller's clock is balanced to the mean arrival over both
 levels, which lies about 28 ps after the top's own mean because the

@@ -31,6 +31,12 @@ proc arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# Earliest clock arrival at a pin over both corners, which is the one at
+# FF, in ps
+proc fast_arrival {name} {
+  return [get_property [get_pins $name] arrival_min_rise]
+}
+
 # The cell of the other threshold flavour named by suffix (L, R or SL),
 # or nothing where the cell has no such twin
 proc twin {inst suffix} {
@@ -96,33 +102,57 @@ proc trunk_cells {slice} {
 set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}
 set pins [lmap slice $slices {string cat $slice /clk}]
 set before [lmap pin $pins {arrival $pin}]
-set sorted [lsort -real $before]
-set target [expr {([lindex $sorted 3] + [lindex $sorted 4]) / 2.0}]
-puts "clock_trim: slice clk pins at [lmap value $before {format %.1f $value}] ps, aimed at [format %.1f $target] ps"
+set before_fast [lmap pin $pins {fast_arrival $pin}]
+foreach slow $before fast $before_fast pin $pins {
+  if {$fast >= $slow} {
+    error "clock_trim.tcl: $pin arrives at [format %.1f $fast] ps at FF, not before [format %.1f $slow] ps at SS"
+  }
+}
+
+# The median of the eight pins at each corner
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [expr {([lindex $sorted 3] + [lindex $sorted 4]) / 2.0}]
+}
+set target      [median $before]
+set target_fast [median $before_fast]
+puts "clock_trim: slice clk pins at [lmap value $before {format %.1f $value}] ps at SS, aimed at [format %.1f $target] ps"
+puts "clock_trim: slice clk pins at [lmap value $before_fast {format %.1f $value}] ps at FF, aimed at [format %.1f $target_fast] ps"
+
+# Distance of a pin from both aims, the larger of the two in ps
+proc trunk_error {pin} {
+  return [expr {max(abs([arrival $pin] - $::target), abs([fast_arrival $pin] - $::target_fast))}]
+}
 
 # Each trunk takes, one cell at a time, the swap that brings its pin
-# nearest the median of the eight, while that gets it nearer
+# nearest both aims, while that gets it nearer. Aimed at SS alone, the
+# trims of make signoff at commit 4d267b9 left the pins apart at FF,
+# because SLVT and RVT cells change their delay by different shares
+# from one corner to the other. Skew then missed at FF (106.9 ps) and
+# was met at SS (86.7 ps). Either flavour step of any trunk cell is
+# tried, so one trunk can mix them.
 set tolerance 2.0
 foreach slice $slices pin $pins {
   set cells [trunk_cells $slice]
-  for {set step 0} {$step < [llength $cells]} {incr step} {
-    set now [arrival $pin]
-    if {abs($now - $target) <= $tolerance} {
+  for {set step 0} {$step < 2 * [llength $cells]} {incr step} {
+    set now [trunk_error $pin]
+    if {$now <= $tolerance} {
       break
     }
-    set faster [expr {$now > $target}]
-    set best [list [expr {abs($now - $target)}] "" ""]
+    set best [list $now "" ""]
     foreach inst $cells {
-      set suffix [next_flavour [flavour $inst] $faster]
-      if {$suffix eq "" || [set master [twin $inst $suffix]] eq ""} {
-        continue
-      }
-      set old [$inst getMaster]
-      $inst swapMaster $master
-      set error [expr {abs([arrival $pin] - $target)}]
-      $inst swapMaster $old
-      if {$error < [lindex $best 0]} {
-        set best [list $error $inst $master]
+      foreach faster {1 0} {
+        set suffix [next_flavour [flavour $inst] $faster]
+        if {$suffix eq "" || [set master [twin $inst $suffix]] eq ""} {
+          continue
+        }
+        set old [$inst getMaster]
+        $inst swapMaster $master
+        set error [trunk_error $pin]
+        $inst swapMaster $old
+        if {$error < [lindex $best 0] - 0.1} {
+          set best [list $error $inst $master]
+        }
       }
     }
     if {[lindex $best 1] eq ""} {
@@ -132,7 +162,8 @@ foreach slice $slices pin $pins {
   }
 }
 set trunk_pins [lmap pin $pins {arrival $pin}]
-puts "clock_trim: slice clk pins at [lmap value $trunk_pins {format %.1f $value}] ps after [dict size $changes] swaps"
+puts "clock_trim: slice clk pins at [lmap value $trunk_pins {format %.1f $value}] ps at SS after [dict size $changes] swaps"
+puts "clock_trim: slice clk pins at [lmap pin $pins {format %.1f [fast_arrival $pin]}] ps at FF"
 
 # ======================================================================
 # Top registers
