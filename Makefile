@@ -85,7 +85,7 @@ SLICE_PLACE_HOOKS     := $(addprefix flow/csr_slice/,stitch.tcl resize.tcl place
                          flow/lib/scan.tcl flow/lib/area.tcl
 SLICE_CTS_HOOKS       := $(addprefix flow/csr_slice/,cts.tcl post_cts.tcl) flow/lib/clock.tcl flow/lib/report.tcl
 SLICE_GROUTE_HOOKS    := $(addprefix flow/csr_slice/,global_route.tcl groute_report.tcl) flow/lib/report.tcl
-SLICE_ECO_HOOKS       := $(addprefix flow/csr_slice/,eco_extract.tcl eco.tcl eco_swap.tcl) flow/lib/report.tcl
+SLICE_ECO_HOOKS       := $(addprefix flow/csr_slice/,eco_extract.tcl clock_trim.tcl eco.tcl eco_swap.tcl) flow/lib/report.tcl flow/lib/scan.tcl
 SLICE_FINAL_HOOKS     := $(addprefix flow/csr_slice/,final_report.tcl) flow/lib/report.tcl
 
 SLICE_FLOORPLAN := $(SLICE)/csr_slice.floorplan.odb
@@ -181,10 +181,11 @@ do-route-slice:
 	cp $(SLICE_RESULT)/5_route.odb $(SLICE_ROUTED)
 	@grep -E "^\[INFO DRT-0199\]|Total wire length =|Total number of vias =" $(SLICE_LOG)/5_2_route.log | tail -3
 
-# ECO on the extracted routed layout: slew, setup and hold repair and a
-# new detailed route, then setup repair by threshold swaps, which needs
-# no routing. Each run starts from the router's own database; ORFS
-# finishes from 5_route.odb, so the ECO's result takes its place.
+# ECO on the extracted routed layout: clock trims by threshold swaps,
+# slew, setup and hold repair and a new detailed route, then setup
+# repair by threshold swaps. The swaps need no routing. Each run starts
+# from the router's own database; ORFS finishes from 5_route.odb, so the
+# ECO's result takes its place.
 # $(call eco_step,SCRIPT,INPUT_ODB,NAME)
 eco_step = echo "$(1): $(2) to $(3)"; \
   ECO_INPUT=$(2) ECO_NAME=$(3) $(call orfs,$(SLICE_CONFIG),$(SLICE_ORFS),$(SLICE_CORES)) run \
@@ -202,9 +203,11 @@ do-eco-slice:
 
 do-eco-route-slice:
 	cp $(SLICE_ROUTED) $(SLICE_RESULT)/5_route.odb
-	rm -f $(SLICE_RESULT)/5_4_eco.odb $(SLICE_RESULT)/5_5_swap.odb
+	rm -f $(SLICE_RESULT)/5_3_trim.odb $(SLICE_RESULT)/5_4_eco.odb $(SLICE_RESULT)/5_5_swap.odb
 	@$(call eco_step,eco_extract,5_route.odb,5_4_eco)
-	@$(call eco_step,eco,5_route.odb,5_4_eco)
+	@$(call eco_step,clock_trim,5_route.odb,5_4_eco)
+	@grep -E "^clock_trim: (before|after|worst|late|early|[0-9]+ cells)" $(SLICE_LOG)/5_4_eco_clock_trim.log
+	@$(call eco_step,eco,5_3_trim.odb,5_4_eco)
 	@grep -E "^ECO:|^\[INFO (RSZ-00(32|38|40|51)|DRT-0199)\]" $(SLICE_LOG)/5_4_eco_eco.log | tail -8
 
 # The swap pass times its swaps on the extracted parasitics; a last
