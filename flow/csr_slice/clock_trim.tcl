@@ -19,8 +19,8 @@ set_propagated_clock [all_clocks]
 # takes 28 ps and one with sixteen 50 ps, and a few taps stand 20 to
 # 30 ps behind the rest. Here the tree's cells change threshold flavour,
 # which changes their delay and leaves every wire as routed. The macros'
-# clocks keep their buffers as they are, since the counter banks' read
-# paths need their early clock.
+# clocks are never slowed, since the counter banks' read paths need
+# their early clock.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -114,7 +114,7 @@ if {![llength $registers]} {
   error "clock_trim.tcl: no register on clk"
 }
 
-# Cells above a macro clock pin stay as they are
+# Cells above a macro clock pin are never slowed
 set fixed [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -130,10 +130,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A cell may change when it has a twin of the flavour asked for and no
-# macro clock below it
+# A cell may change when it has a twin of the flavour asked for. One
+# with a macro clock below it may only be sped up, which keeps the
+# macro's clock early.
 proc can_swap {inst faster} {
-  if {[dict exists $::fixed [$inst getName]]} {
+  if {!$faster && [dict exists $::fixed [$inst getName]]} {
     return 0
   }
   set suffix [next_flavour [flavour $inst] $faster]
@@ -179,33 +180,28 @@ spread_line "before"
 # Latest registers
 # ======================================================================
 
-# In each round every register within late_band of the latest has the
-# highest cell above it sped up whose registers all lie within
-# late_band of the latest as well, or else its own gate or leaf buffer.
+# Registers within late_band of the latest have the highest cell above
+# them sped up whose registers all lie at least 10 ps above the floor
+# (spread_ps before the latest), so that none of them falls under it.
+# Where a gate is SLVT already, its tap is the next choice.
 set late_band 8.0
+set spread_ps 45.0
 set sped 0
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set latency [latencies]
   set ranges [cell_ranges $latency]
   set latest [tcl::mathfunc::max {*}[dict values $latency]]
+  set floor [expr {$latest - $spread_ps}]
   set chosen [dict create]
   dict for {register value} $latency {
     if {$value < $latest - $late_band} {
       continue
     }
-    set pick ""
     foreach inst [lreverse [dict get $above $register]] {
-      if {[can_swap $inst 1] && [lindex [dict get $ranges [$inst getName]] 0] >= $latest - $late_band} {
-        set pick $inst
+      if {[can_swap $inst 1] && [lindex [dict get $ranges [$inst getName]] 0] >= $floor + 10.0} {
+        dict set chosen [$inst getName] $inst
         break
       }
-    }
-    set first [lindex [dict get $above $register] 0]
-    if {$pick eq "" && $first ne "" && [can_swap $first 1]} {
-      set pick $first
-    }
-    if {$pick ne ""} {
-      dict set chosen [$pick getName] $pick
     }
   }
   if {![dict size $chosen]} {
@@ -232,7 +228,6 @@ spread_line "after $sped cells sped up"
 # above them slowed down whose registers all lie within 10 ps of the
 # floor or under it, or else their own gate or leaf buffer, as the top
 # does for its own registers.
-set spread_ps 45.0
 set slowed 0
 for {set round 1} {$round <= 8} {incr round} {
   set latency [latencies]
