@@ -368,9 +368,9 @@ Inside the slice, clock gates and leaf buffers of about equal delay hang
 from taps, and the tree is built on estimated wires. Once the slice is
 routed and extracted, its clock cells change threshold flavour before
 the ECO. The cells above the latest registers are sped up and those
-above registers more than 45 ps before the latest are slowed, while the
-buffers of the macros' clocks stay as built, because the counter banks'
-read paths need their early clock.
+above registers more than 45 ps before the latest are slowed. A cell
+above a macro's clock is never slowed, because the counter banks' read
+paths need their early clock.
 
 The insertion delay from the top's ``clk`` pin to any slice flop has the
 budget in the table at all corners.
