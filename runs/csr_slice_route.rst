@@ -614,3 +614,78 @@ drop, VSS                       0.961%         0.759%
 worst node                      row end        tag macro
 mutants caught                  28 of 30       28 of 30
 =============================== ============== ==============
+
+15. Slice with the denser grid and clock trims
+==============================================
+
+The slice was built from an empty build folder in ``make signoff``,
+first at commit 43c45fc, which lays M6 straps at 2.7 um and macro M5
+straps at 1.35 um (run record of the static drop, grid trials at the
+slice's macros), and then, from its detailed route on, with the ECO of
+the later commits. Synthesis to detailed route took about an hour at
+six threads. The global route met no overflow, but setup read -63.0 ps
+at SS (TNS -382.2 ps) on ``u_scan.above``:
+
+.. code-block:: text
+
+   place4164/Y -> _23755_/A   wire 65.3 ps, slew 205.5 ps (fanout 25)
+   _23755_/Y NOR2x1           17.9 fF, 167.4 ps to _23759_/B
+   launch clock 227.0 ps, capture clock 184.4 ps    slack -63.0
+
+``_23755_`` and ``_23759_`` lie 33 um apart on either side of
+degree-counter bank 1, and a horizontal wire cannot cross a macro on
+M5 alone, so the net's global route runs round the bank's south end.
+The path also loses 43 ps to the skew between its launch and capture
+registers. A dump of every register's clock arrival on the global
+route gave 207.3 to 278.8 ps at SS. Gates with one register take
+28 ps and gates with sixteen 50 ps, and two taps stood 20 to 30 ps
+behind the others.
+
+The new ECO step ``flow/csr_slice/clock_trim.tcl`` (commits 3631ae8 and
+563b3a6) changes the threshold flavour of the tree's cells on the
+extracted routed slice. Its first version left every cell above a macro
+clock alone and stopped after one round, because the latest registers
+hang from a tap that also drives counter bank 2's clock buffer. The
+second version may speed such a cell up but never slows it. Its log in
+the run::
+
+  clock_trim: before, registers from 191.2 to 273.3 ps at SS (82.1 ps), 101.1 to 159.5 ps at FF (58.4 ps)
+  clock_trim: after 8 cells sped up, registers from 191.2 to 253.9 ps at SS (62.7 ps), 101.1 to 153.3 ps at FF (52.3 ps)
+  clock_trim: after 63 cells slowed, registers from 203.4 to 253.9 ps at SS (50.6 ps), 106.2 to 153.3 ps at FF (47.1 ps)
+  clock_trim: worst setup -40.0 ps at slow, hold -8.5 ps at fast
+
+The ECO's repair then met setup (+12.0 ps) and hold, but its
+incremental global route stopped on overflow::
+
+  ECO: 466 new or resized cells, 893 new or changed nets
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Commit 95c10ff lets that route end with overflow (GRT-0115), and the
+detailed route that follows cleared it with 0 violations. The
+incremental route writes no congestion report, so where the overflow
+lay is not known. The swap pass took 50 cells to SLVT::
+
+  ECO swap start: setup -6.3 ps at slow, hold 8.5 ps at fast
+  ECO swap end: 50 threshold swaps, setup 6.5 ps at slow, hold 8.5 ps at fast
+
+The table compares the slice with that of commit ec3eb73 (section 14).
+Latencies are from the slice's slow view, whose range includes the
+on-chip variation.
+
+=============================== ============== ==============
+figure                          ec3eb73        95c10ff
+=============================== ============== ==============
+global route, setup             +16.5          -63.0
+route before the ECO, setup     -33.5          -50.1
+register spread at SS, routed   not read       82.1 to 50.6
+clock latency, slow view        144.1 to 251.8 156.3 to 235.2
+ECO swap pass, setup / hold     +9.1 / +4.8    +6.5 / +8.5
+detailed route violations       0              0
+cells (no taps or fill)         27,930         27,807
+cell area after the swap pass   4,202.5 um2    4,191.3 um2
+SLVT cells                      5.8%           5.9%
+=============================== ============== ==============
+
+The global-route figure moved with the placement, not with the trims,
+which come later. Whether the macro straps at 1.35 um add to the
+detour round bank 1 was not tested apart.
