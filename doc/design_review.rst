@@ -130,13 +130,13 @@ fix and the run that must pass before the row is closed.
      - The top's registers hang from leaf trees balanced to the slice
        flops, so both levels have one mean arrival.
      - flat timing script (skew at each corner, boundary paths)
-     - open: on the hand-off layouts of ``make signoff`` at commit
-       4d267b9 the flat timing script reads 106.9 ps of skew at FF
+     - open: on the layouts of ``make signoff`` at commit 4d267b9, the
+       last top built to the end, the flat timing script reads 106.9 ps of skew at FF
        against the specification's 100 ps, with 86.7 ps at SS and
        97.4 ps at TT. The miss comes from the slice's own tree, which
        spans 107.7 ps of latency at SS. Setup over
        both levels is +8.3 ps at SS, and hold and the boundary paths are
-       met (run records of ``make signoff``, section 1, and of flat
+       met (run records of ``make signoff``, section 2, and of flat
        timing).
    * - R11
      - With the root at the west end, the trunk to slice 3 is about 627 um.
@@ -169,8 +169,11 @@ fix and the run that must pass before the row is closed.
        as sources; the project's script reads 3.168% on VDD and 2.734% on
        VSS over both levels against 3%, where the layouts of commit
        cfcb4e6 passed with 2.725% and 2.912%; straps at the slice's row
-       ends gave 2.215% and 2.056% in a trial on the routed slice (run
-       records of the static drop and of ``make signoff``)
+       ends gave 2.215% and 2.056% in a trial on the routed slice; the
+       slice of ``make signoff`` at commit 95c10ff, with denser M6 and
+       macro M5 straps, meets its share with 0.304% and 0.300%, and the
+       top has not yet been measured on it (run records of the static
+       drop and of ``make signoff``)
    * - S1
      - At power-up a write port starts from a random state with a valid
        high and can complete that handshake as a false transfer.

@@ -578,7 +578,7 @@ same figures.
 
 A first whole sign-off run of this slice was cut short with the session
 that ran it. The slice's whole run inside ``make signoff`` at commit
-c1480cc (run record of make signoff, section 1) then ended::
+c1480cc (run record of make signoff, section 2) then ended::
 
   OPEN  ir           0 of 2 items passed, 2061 s
           fail drop/VDD: 0.72386 % (at most 0.5), 5.07 mV at u_combining_buffer.u_tag.u_ram (153.763, 52.8)

@@ -352,7 +352,7 @@ top's tree, slowed to RVT, lifted the top's earliest registers to
 485.6 ps. The hold ECO and the swap pass then ran on the trimmed top.
 The script on the result, with the slice of commit 1e2e37e
 (``build/own/flat_timing`` of the run in ``make_signoff.rst``,
-section 2):
+section 3):
 
 ================================= ============ ============
 figure                            ce91cd6      24f0d87
@@ -438,10 +438,10 @@ final layout, so the margin of 25 ps is meant to cover that error as
 well. The new hold misses lie on scan paths between drain-chain
 registers, which the hold ECO repairs. Flat timing after the ECO is
 the only test of the change. The stage first runs in ``make signoff``
-at commit 4d267b9 (run record of make signoff, section 1).
+at commit 4d267b9 (run record of make signoff, section 2).
 
 In ``make signoff`` at commit 4d267b9 the stage started from -17.9 ps
 on the estimate and left 15.7 ps after 40 swaps, and flat timing met
 setup at SS with +8.3 ps, the worst path now inside the ingress. Skew
 at FF failed there, by the slice's own tree (run record of make
-signoff, section 1).
+signoff, section 2).

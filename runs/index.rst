@@ -168,4 +168,13 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 77   make signoff at 4d267b9 (top    top      sign-off     +7.4      0          +4.1      0          \-    9,697        ``make_signoff.rst``,
      on the row-end slice, input              (partial)                                                                 ``flat_timing.rst``
      trims)
+78   slice on the denser grid        slice    global route -63.0     -382.2     +9.7      0          \-    4,145        ``csr_slice_route.rst``
+     (43c45fc), from an empty
+     build
+79   slice ECO after the clock       slice    ECO          +12.0     0          +8.9      nonzero    \-    not kept     ``csr_slice_route.rst``
+     trims (563b3a6), stopped on
+     GRT-0116
+80   make signoff at 95c10ff         slice    sign-off     +6.5      0          +8.5      0          0     4,191        ``make_signoff.rst``,
+     (denser grid, clock trims),                                                                                        ``csr_slice_route.rst``
+     slice signed off
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -324,5 +324,14 @@ over existing wires, so the database was not legal. The flow must lay
 both in ``pdn.tcl`` and route the slice again before its sign-off can
 confirm the figure and show what the M5 straps cost in timing. The
 slice's supply pins would also double, which gives the top's M7 twice
-as many connections into each slice. The trials were not carried into
-the flow, so the hand-off slice keeps the grid of commit ec3eb73.
+as many connections into each slice.
+
+Both changes went into ``flow/csr_slice/pdn.tcl`` with commit 43c45fc.
+The slice built on it in ``make signoff`` at commit 95c10ff (run record
+of make signoff, section 1) dropped 0.304% on VDD and 0.300% on VSS,
+worst at the tag macro (2.13 mV), and its whole run passed. Its
+global route read -63.0 ps on a path that detours round counter bank 1,
+and the ECO ended at +6.5 ps (run record of the slice's routing,
+section 15). What the macro straps alone cost in timing was not
+measured apart. The top has not yet been built on this slice, so the
+drop over both levels is not known.

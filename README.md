@@ -8,20 +8,19 @@ AXI4 write ports. Eight hardened slices (`csr_slice`, placed as
 `u_slice_0` to `u_slice_7`) sit in two rows about the spine of the top
 (`csr_top`), in ASAP7 at 1.0 GHz.
 
-**The design is not signed off.** Both levels are at GDS. The hand-off
-layouts come from `make signoff` at commit 4d267b9 (run record
-`runs/make_signoff.rst`, section 1), whose slice has supply straps at
-its row ends and whose top has clock trims for the stack inputs. The
-slice meets setup (+9.1 ps at SS), hold (+4.8 ps at FF), DRC, LVS,
-`equiv` and `rtl`, and misses its static drop share (0.724% against
-0.5%). Its `record` check failed on a count that moved by 0.3%, and the
-figures were renewed. Over both levels, setup (+8.3 ps at SS), hold
-and insertion delay are met, and skew misses at FF (106.9 ps) because
-of the slice's own tree. The top's sign-off, the scan shift and
-four-state runs and the drop over both levels had not ended at the last
-landing, so the figures of the top below still come from the run at
-commit 24f0d87. All misses are listed in `signoff/pending` and below.
-The RTL is frozen at commit 7bc3732; four changes since then are listed
+**The design is not signed off.** The slice is signed off: its whole
+`signoff run` gave SIGNOFF PASS on the layout of `make signoff` at
+commit 95c10ff (run record `runs/make_signoff.rst`, section 1), with
+setup +6.5 ps at SS, hold +8.5 ps at FF and a static drop of 0.304%
+against its 0.5% share. The top on that slice was still being built at
+the last landing. The last top built to the end is that of `make
+signoff` at commit 4d267b9 (section 2), on an earlier slice. Over both
+levels it met setup (+8.3 ps at SS), hold and insertion delay, and
+missed skew at FF (106.9 ps) and its drop share (3.04% against 1.9%).
+Its databases were lost with the machine that held them, and `make`
+rebuilds them. The top's figures below come from the runs at 4d267b9
+and 24f0d87. All misses are listed in `signoff/pending` and below. The
+RTL is frozen at commit 7bc3732; four changes since then are listed
 under RTL freeze.
 
 ![Routed top: two rows of four slices about the spine, top-level wiring shown](runs/csr_top_final.png)
@@ -29,9 +28,10 @@ under RTL freeze.
 ## Targets and results
 
 The table compares each target of the specification with the latest
-measured figure and names the run that gave it. Layout and RTL figures
-come from the run at commit 24f0d87 (2026-12-28), its whole `signoff
-run` at each level and its own checks. The run records are in `runs/`.
+measured figure and names the run that gave it. Slice figures come from
+`make signoff` at commit 95c10ff, top and flat figures from the runs at
+commits 4d267b9 and 24f0d87 (2026-12-28), each with its whole `signoff
+run` and own checks. The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,10 +42,10 @@ run` at each level and its own checks. The run records are in `runs/`.
 | coverage | 90% lines and branches | slice 99.4% / 99.5%, top 99.5% / 99.1% | whole `signoff run`, each level |
 | gate-level runs | pass from random and all-ones starts | 14 of 14 at each level | whole `signoff run`, each level |
 | top size | plan 17,000 cells, ceiling 34,000 x 1.5 | 40,108 cells after synthesis | whole `signoff run`, top |
-| flops behind a clock gate | at least 95% each level | slice 98.9%, top 97.7% | `scripts/check_cells.py` on the final netlists |
-| SLVT share | at most 28% each level | slice 5.8%, top 3.3% | `scripts/check_cells.py` on the final netlists |
-| slice setup | no negative slack | +9.1 ps at SS (make signoff at 4d267b9) | whole `signoff run`, slice |
-| slice hold | no negative slack | +4.8 ps at FF (make signoff at 4d267b9) | whole `signoff run`, slice |
+| flops behind a clock gate | at least 95% each level | slice 98.9% (95c10ff), top 97.7% | `scripts/check_cells.py` on the final netlists |
+| SLVT share | at most 28% each level | slice 5.9% (95c10ff), top 3.2% (4d267b9) | `scripts/check_cells.py` on the final netlists |
+| slice setup | no negative slack | +6.5 ps at SS (make signoff at 95c10ff) | whole `signoff run`, slice |
+| slice hold | no negative slack | +8.5 ps at FF (make signoff at 95c10ff) | whole `signoff run`, slice |
 | top setup | no negative slack | +13.9 ps at SS | whole `signoff run`, top |
 | top hold | no negative slack | +6.1 ps at FF | whole `signoff run`, top |
 | top slew and clock slew | 0.32 ns (slice inputs 0.2 ns), 60 ps | met | whole `signoff run`, top |
@@ -54,7 +54,7 @@ run` at each level and its own checks. The run records are in `runs/`.
 | insertion to slice flops | at most 600 ps | 582.5 ps SS, 416.0 ps FF, 474.8 ps TT (make signoff at 4d267b9) | `scripts/flat_timing.py` |
 | flat setup and hold | no negative slack | setup +8.3 ps SS, hold +1.7 ps SS and +4.1 ps FF; across the boundary, hold +6.9 ps FF into the slices, +6.0 ps FF out of them (make signoff at 4d267b9) | `scripts/flat_timing.py` |
 | DRC and LVS | clean | clean at both levels | whole `signoff run`, each level |
-| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.724% VDD, 0.759% VSS; top 3.04% VDD, 3.32% VSS (make signoff at 4d267b9; slice 0.304% in a grid trial) | whole `signoff run`, each level |
+| static IR drop, sign-off basis | slice 0.5%, top 1.9% of 0.7 V | slice 0.304% VDD, 0.300% VSS (make signoff at 95c10ff); top 3.04% VDD, 3.32% VSS (make signoff at 4d267b9, on the earlier slice) | whole `signoff run`, each level |
 | static IR drop over both levels | 3% at 1.25 x full load | 3.168% VDD, 2.734% VSS (2.215% and 2.056% in a trial with straps at the slice's row ends) | `scripts/ir_drop.tcl` |
 | idle / two-slice power | 15% / 40% of full load | 7.6% / 32.6% (5.952 and 25.500 mW, make signoff at 4d267b9) | `scripts/power_ratios.py` on the final netlists with SPEF |
 | control outputs known after reset | no unknown | none unknown | `scripts/fourstate.sh` (Icarus) |
@@ -69,27 +69,26 @@ the skew over both levels (R10) and the drop (R12). The misses are
 listed with their figures and causes in `signoff/pending`. The main
 ones are:
 
-- Static drop: the project's script misses 3% over both levels on VDD
-  (3.168%, VSS 2.734%), because the slice of commit 1e2e37e drops
-  1.574% alone at a row end beside combining-buffer data bank 1, 4.6 um
-  from its nearest strap. Straps at the slice's row ends brought that
-  slice to 0.621% and the drop over both levels to 2.215% in a trial on
-  its routed database (`runs/ir_drop.rst`), and the flow now lays them. A
-  slice built with them meets setup and hold after its ECO, and has not
-  yet reached its sign-off. The sign-off shares are missed too:
-  the top's is 3.04% and 3.31% against 1.9%, the slice's 1.259% and
-  0.961% against 0.5%. Denser M5 straps over the whole slice cost 60 to
-  120 ps of setup after routing.
-- Flat timing misses skew at FF (106.9 ps), between registers inside
-  slices 6 and 0, because the slice's own tree spans 107.7 ps of
-  latency at SS. Setup (+8.3 ps at SS), hold and insertion delay over
-  both levels are met.
+- Static drop: the top misses its share (3.04% and 3.32% against
+  1.9%, run at 4d267b9), with the drop at the slices far from the
+  spine's centre. Over both levels the project's script gave 3.168% on
+  VDD against 3% at commit 24f0d87. The slice now meets its own share
+  with M6 straps at 2.7 um and M5 straps at 1.35 um over its macros,
+  which also double the slice pins that the top's M7 reaches. The top
+  has not yet been built on that slice (`runs/ir_drop.rst`).
+- Flat timing misses skew at FF (106.9 ps, run at 4d267b9), between
+  registers inside slices 6 and 0, because that slice's own tree spans
+  107.7 ps of latency at SS. Setup (+8.3 ps at SS), hold and insertion
+  delay over both levels are met. The slice's clock trims since commit
+  3631ae8 bring its own span to 78.9 ps, and the top's trims now balance
+  the slice pins at SS and FF together. Neither has yet been measured
+  over both levels.
 - The slice's timing views give each output its latest path, so at FF
   the top alone reads paths from a slice up to 21 ps better than flat
   timing does. The top's hold ECO derates the slice arcs early to 0.88
   for its repair, and a user of the views must allow the same margin.
 - The slice's ECO script sets no dont-use list, so its hold repair took
-  delay cells that the flow bars: the slice of 1e2e37e holds 385
+  delay cells that the flow bars: the slice of 95c10ff holds 437
   `HB4xp67` cells, which sign-off passes. The top's ECO reads the list
   and its layout holds none.
 - Mutants survive at each level, two in the slice and three in the
@@ -103,19 +102,11 @@ excepted endpoints as it compares slacks, within 0.02, not within 2%,
 so it failed a move from 4,738 to 4,740 at commit ce91cd6. The top's
 figures were recorded again on the layout of commit 24f0d87.
 
-The steps of `make signoff` ran at commit 24f0d87 (run record
-`runs/make_signoff.rst`, section 1) in a copy of the clone of the runs
-at 67a58bd and ce91cd6, by their make targets one at a time. Every
-slice stage and the top's stages up to its detailed route were skipped
-as unchanged in content, and the top's clock trims, hold ECO, swap pass,
-final stage and views ran, then both levels' whole `signoff run` and
-every own check. Flat timing and the drop over both levels failed. At
-commit 67a58bd `make signoff` ran whole in the same clone (5 h 28 min),
-and a rebuild at that commit from an empty build folder gave the same
-slice netlist and views and the same top up to its clock tree before it
-was stopped at the top's global route. No `make signoff` has run at the
-final commit, whose slice adds the row-end straps. `make ci` passed on
-commit b2ceb86 in a clean clone with an empty HOME (18 min 0 s).
+`make signoff` from an empty build folder ran at commit 95c10ff as far
+as the slice's sign-off and the top's global route before the last
+landing (`runs/make_signoff.rst`, section 1). No `make signoff` has
+ended at the final commit. `make ci` passed on commit 2f680ac in a
+clean clone with an empty HOME (14 min 9 s).
 
 ## RTL freeze
 
