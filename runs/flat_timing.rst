@@ -445,3 +445,47 @@ on the estimate and left 15.7 ps after 40 swaps, and flat timing met
 setup at SS with +8.3 ps, the worst path now inside the ingress. Skew
 at FF failed there, by the slice's own tree (run record of make
 signoff, section 2).
+
+Trims at both corners and inside the slice
+==========================================
+
+Two changes aim at the skew that failed at FF in ``make signoff`` at
+commit 4d267b9. The slice's ECO now trims its own tree (commits 3631ae8
+and 563b3a6, run record of the slice's routing, section 15), which took
+the slice's register spread from 82.1 to 50.6 ps at SS and from 58.4 to
+47.1 ps at FF. The top's trims balance the slice pins at SS and FF
+together (commit 1e2b389), which took the pins' spread at FF from 36.2
+to 25.8 ps in ``make signoff`` at commit 95c10ff (run record of make
+signoff, section 1).
+
+The script was run on that run's trimmed top before its hold ECO, with
+the signed-off slice's views. The top's netlist was written from
+``5_3_trim.odb`` and its SPEF was the route's extraction, read at both
+corners. Only ``func`` at SS and FF was run, so the script's verdict is
+FAIL by design, and the figures are an early reading, not a sign-off::
+
+  Corner slow (SS), mode func
+    skew, all registers                  87.7     <= 100  pass
+    insertion, slice registers          570.3     <= 600  pass
+    setup, worst overall                -10.9       >= 0  fail
+    hold, worst overall                 -10.4       >= 0  fail
+  Corner fast (FF), mode func
+    skew, all registers                  90.3     <= 100  pass
+    insertion, slice registers          408.6     <= 600  pass
+    hold, slice to top                  -28.3       >= 0  fail
+
+=============================== ============== ==============
+figure                          4d267b9        95c10ff, early
+=============================== ============== ==============
+skew at SS (ps)                 86.7           87.7
+skew at FF (ps)                 106.9          90.3
+insertion at SS (ps)            582.5          570.3
+insertion at FF (ps)            416.0          408.6
+=============================== ============== ==============
+
+Skew at FF now meets the limit with 9.7 ps to spare. The hold misses
+lie on paths from the slices' drain registers into the drain stages,
+which the hold ECO that follows repairs, and the setup miss is a clock
+gate's enable, which the ECO and the swap pass repair. The hold ECO
+adds buffers on data paths only, so the clock arrival should change
+little, but the script has not yet run on the final top.

@@ -79,10 +79,10 @@ ones are:
 - Flat timing misses skew at FF (106.9 ps, run at 4d267b9), between
   registers inside slices 6 and 0, because that slice's own tree spans
   107.7 ps of latency at SS. Setup (+8.3 ps at SS), hold and insertion
-  delay over both levels are met. The slice's clock trims since commit
-  3631ae8 bring its own span to 78.9 ps, and the top's trims now balance
-  the slice pins at SS and FF together. Neither has yet been measured
-  over both levels.
+  delay over both levels are met. With the slice's own clock trims and
+  the top's trims balanced at SS and FF, an early run on the trimmed top
+  of the run at 95c10ff, before its hold ECO, read 87.7 ps at SS and
+  90.3 ps at FF. The final top has not yet been timed.
 - The slice's timing views give each output its latest path, so at FF
   the top alone reads paths from a slice up to 21 ps better than flat
   timing does. The top's hold ECO derates the slice arcs early to 0.88
