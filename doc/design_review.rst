@@ -131,12 +131,16 @@ fix and the run that must pass before the row is closed.
        flops, so both levels have one mean arrival.
      - flat timing script (skew at each corner, boundary paths)
      - open: on the layouts of ``make signoff`` at commit 4d267b9, the
-       last top built to the end, the flat timing script reads 106.9 ps of skew at FF
-       against the specification's 100 ps, with 86.7 ps at SS and
-       97.4 ps at TT. The miss comes from the slice's own tree, which
-       spans 107.7 ps of latency at SS. Setup over
-       both levels is +8.3 ps at SS, and hold and the boundary paths are
-       met (run records of ``make signoff``, section 2, and of flat
+       last top built to the end, the flat timing script reads 106.9 ps
+       of skew at FF against the specification's 100 ps, with 86.7 ps
+       at SS and 97.4 ps at TT. The miss comes from the slice's own
+       tree, which spans 107.7 ps of latency at SS. Setup over both
+       levels is +8.3 ps at SS, and hold and the boundary paths are met.
+       With clock trims inside the slice and the top's trims balanced at
+       SS and FF, an early run on the trimmed top of ``make signoff`` at
+       commit 95c10ff, before its hold ECO, reads 87.7 ps at SS and
+       90.3 ps at FF. The row stays open until the final top is timed
+       (run records of ``make signoff``, sections 1 and 2, and of flat
        timing).
    * - R11
      - With the root at the west end, the trunk to slice 3 is about 627 um.
