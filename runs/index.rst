@@ -177,4 +177,8 @@ no.  run                             level    stage        WNS (ps)  TNS (ps)   
 80   make signoff at 95c10ff         slice    sign-off     +6.5      0          +8.5      0          0     4,191        ``make_signoff.rst``,
      (denser grid, clock trims),                                                                                        ``csr_slice_route.rst``
      slice signed off
+81   top on the signed-off slice     top      trims        -10.9     not kept   -20.1     0          0     not kept     ``make_signoff.rst``,
+     (95c10ff), trims at SS and                                                                                         ``flat_timing.rst``
+     FF, hold ECO stopped on
+     GRT-0116
 ==== =============================== ======== ============ ========= ========== ========= ========== ===== ============ ========================

@@ -103,8 +103,8 @@ so it failed a move from 4,738 to 4,740 at commit ce91cd6. The top's
 figures were recorded again on the layout of commit 24f0d87.
 
 `make signoff` from an empty build folder ran at commit 95c10ff as far
-as the slice's sign-off and the top's global route before the last
-landing (`runs/make_signoff.rst`, section 1). No `make signoff` has
+as the slice's sign-off and the top's hold ECO before the last landing
+(`runs/make_signoff.rst`, section 1). No `make signoff` has
 ended at the final commit. `make ci` passed on commit 6641fc5 in a
 clean clone with an empty HOME (12 min 36 s).
 
