@@ -105,8 +105,8 @@ figures were recorded again on the layout of commit 24f0d87.
 `make signoff` from an empty build folder ran at commit 95c10ff as far
 as the slice's sign-off and the top's hold ECO before the last landing
 (`runs/make_signoff.rst`, section 1). No `make signoff` has
-ended at the final commit. `make ci` passed on commit 6641fc5 in a
-clean clone with an empty HOME (12 min 36 s).
+ended at the final commit. `make ci` passed on commit ab0b1c9 in a
+clean clone with an empty HOME (12 min 18 s).
 
 ## RTL freeze
 
